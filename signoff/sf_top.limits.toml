@@ -1,0 +1,66 @@
+# sf_top: the snoop filter block, with its eight sf_bank partitions
+kind = "block"
+kit = "asap7"
+cells = 32000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk_mesh"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "req*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "snp*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[goal]]
+figure = "bench_requests_per_cycle"
+min = 3.6
+
+[[goal]]
+figure = "bench_max_uncontended_latency_cycles"
+max = 8
