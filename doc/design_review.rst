@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+readers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show. A second reading of the plan added
+cases 14 to 18. Each row gives the failing case, its severity, the fix that
+the plan or the specification took, and the test or run that covers it. Bench
+runs are named by their plusargs, model properties by model and property.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A bank held on a flush fills every port's issue window, the FIFOs fill,
+       request credits run out and the completion that would free the bank
+       cannot be sent. The block deadlocks.
+     - serious
+     - A flit that carries only a completion needs no credit and is always
+       taken at the input register.
+     - Bench ``test=credits`` (bank held on a flush while every port saturates
+       it). Message model with both links' credits, deadlock check.
+   * - 2
+     - Senders count credits from reset while receivers also pulse them after
+       the RAM clear, so a stop holds 15 credits for an 8-entry FIFO, and a
+       flit sent in the first cycle is lost while the port is in reset.
+     - serious
+     - Senders start at zero. Receivers return their whole depth after their
+       own reset and, for requests, after every bank's RAM clear.
+     - Bench credit-bound assertion in every run. Bench ``test=reset_mesh``,
+       ``test=reset_both`` (request at the first credit after each reset).
+   * - 3
+     - ``rst_mesh_n`` alone in mid-traffic empties the filter while cores keep
+       dirty lines, and an old completion frees a reused entry.
+     - serious
+     - ``rst_mesh_n`` is asserted only with the stops' and caches' reset (a
+       system assumption). A completion for a free entry is logged and
+       dropped.
+     - Bench ``test=reset_mesh`` (stop models reset too), ``test=errors``
+       (stale completion logged and dropped).
+   * - 4
+     - The single-port tag RAM is written by B4 and read for B1 in one cycle,
+       so an allocation is lost or a lookup reads the wrong set.
+     - serious
+     - B1 holds in every cycle in which B4 writes the tag RAMs.
+     - Pipeline model RAM-port property. Bench ``test=victims`` (back-to-back
+       first touches to different sets). Assertion in the tag RAM wrapper.
+   * - 5
+     - A read of a ReadShared page gets a plain suppress, the home agent grants
+       an exclusive copy, and a silent write makes later suppressed reads
+       stale.
+     - serious
+     - A separate decision, suppress with shared only.
+     - Message model with an exclusive line state. Bench ``test=states``
+       (decision kind in every page state).
+   * - 6
+     - Victim flushes and their completions take capacity that the 3.6 budget
+       left out, so a miss-heavy stream falls near 2 requests a cycle.
+     - serious
+     - 3.6 is stated for a working set that fits, after the first touches.
+       The miss-heavy figure is reported without a target.
+     - Bench ``test=workload`` (working set stated). Bench ``test=victims``
+       prints the miss-heavy figure.
+   * - 7
+     - Eight registers lie between request port and snoop port, so the
+       decision comes in cycle 8, not 7.
+     - minor
+     - The port FIFO is bypassed when empty, giving 7.
+     - Bench ``test=latency`` and the latency goal.
+   * - 8
+     - A hold in B1 would have to stop the top's issue in the same cycle,
+       across two partition boundaries and the spine.
+     - serious
+     - A 4-entry bank input queue with credits back to the top.
+     - Pipeline model. Placed timing of the match and hold path at the slow
+       corner, in the runs table.
+   * - 9
+     - A ring access aborted during a mesh reset is still performed once the
+       mesh side leaves reset and sees the request.
+     - minor
+     - The mesh side ignores the request until it has seen it low once, and
+       the ring side waits for the acknowledge to fall after an abort.
+     - Bench ``test=reset_mesh`` (mesh reset in each cycle of a ring
+       transfer).
+   * - 10
+     - The kit's tag RAM model ORs writes, so the clear leaves X, and the LRU
+       RAM's shipped model has the wrong ports.
+     - minor
+     - The project's own models of both RAMs, with the LEF's ports.
+     - Four-state reset simulation and gate-level runs.
+   * - 11
+     - A second entry reserved at admission costs capacity, so 36 entries give
+       3.50 requests a cycle.
+     - serious
+     - No reservation. B4 takes a flush entry ahead of B1 and holds at a full
+       table. Depth floor 40.
+     - Bench ``test=workload`` and its goal. Pipeline model deadlock check
+       with a full table.
+   * - 12
+     - The spine count left out completion lanes and event lines, about 780
+       wires a side, needing 43 um against a 42 um spine.
+     - serious
+     - Spine of 48 um sized from its tracks, die near 556 by 278 um.
+     - Congestion map of the placed top, and global-route overflow at the
+       first full pass, in the run records.
+   * - 13
+     - The locked cell ceilings are twice the estimates, so a much larger
+       netlist would pass the size check.
+     - minor
+     - None. The setting is a ceiling. Planned sizes are held by the
+       project's own count and set by ``PENDING_DEPTH``.
+     - Cell count at the first synthesis, in its run record.
+   * - 14
+     - A read sent to the owner leaves the reader with an exclusive or dirty
+       copy in a ReadShared page, and a later suppressed read takes stale
+       data.
+     - serious
+     - A read answered with send to owner installs only a clean shared copy,
+       and the owner's dirty data reaches memory before the completion (a
+       system assumption).
+     - Message model, no-stale-read property with that grant rule.
+   * - 15
+     - Snoop credits returned before the block leaves reset are lost and the
+       port hangs.
+     - serious
+     - A stop returns snoop credits only after its first request credit,
+       which comes after the RAM clear (a system assumption).
+     - Bench ``test=reset_mesh`` and ``test=reset_both`` (stop models follow
+       the rule, credit-bound assertion).
+   * - 16
+     - After a tag parity error the lookup misses, the page is given to a new
+       owner with a plain suppress, and two cores can write one line.
+     - serious
+     - While a set holds a bad way, a request that hits no good way is
+       broadcast and allocates nothing, and the bad way is kept until
+       ``rst_mesh_n``.
+     - Bench ``test=errors`` (parity injection in each page state).
+   * - 17
+     - Port budgets have no stated clock reference, and outputs cannot meet
+       400 ps behind 550 ps of insertion against the clock pin.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers,
+       and the mesh stops' flops are clocked at that arrival (a system
+       assumption).
+     - Port budgets in the constraints through the mean arrival. Sign-off
+       timing of the port paths at both corners.
+   * - 18
+     - A request's completion sent before the fill arrives lets a later flush
+       overtake the fill, and a core installs the line after the flush.
+     - serious
+     - A request's completion means the line is installed and its snoops are
+       done. A flush's completion means invalidated and written back.
+     - Message model, ordering and no-stale-read properties with in-flight
+       fills.

@@ -1,0 +1,186 @@
+Samphire-SF integration notes
+=============================
+
+``sf_top`` is a hard block of the 128-core server processor, placed eight
+times on the chip. Each copy filters the snoops for one eighth of physical
+memory and connects to four mesh stops, the chip's clock spine, the register
+ring, the scan controller and the power bumps. These notes give what the chip
+must provide to each copy and what it may rely on. The ports, flits, credits,
+registers and reset behaviour are specified in the Samphire-SF interface, and
+the design behind them in the Samphire-SF specification.
+
+System assumptions
+------------------
+
+The block is correct only if the chip keeps these rules. They are also stated
+in the Samphire-SF interface, section System assumptions.
+
+* The mesh returns every completion, whatever the state of the credits on
+  either link. A flit that carries only a completion needs no credit.
+* ``rst_mesh_n`` is asserted only together with the reset of the four mesh
+  stops and of every cache whose pages the block tracks.
+* A mesh stop returns its snoop credits only after it has received its first
+  request credit from the block after reset.
+* A read answered with send to owner installs only a clean shared copy at the
+  requester, and the owner's dirty data reaches memory before the read's
+  completion is returned.
+* A request's completion is returned once the requester has installed the
+  line and every snoop sent for the request has finished. A flush's
+  completion is returned once every named core has invalidated the page's
+  lines and written dirty data back to memory.
+* The mesh stops' flops on the port paths are clocked at the block's mean
+  clock arrival at its port registers, at every corner.
+
+Clocks
+------
+
+``clk_mesh`` must come from the end of the chip's clock spine at the block's
+southwest corner. The block adds its own insertion from its clock pin to its
+registers, at most 595 ps at the slow corner, the specification's limit. The
+planned mean arrival at the port registers is about 550 ps (an estimate), and
+the measured mean arrival at each corner is given with the hand-off views.
+The mesh stops' clocks must be delayed to that arrival, because the mesh port
+budgets count from it.
+
+``clk_ring`` runs at 100 MHz and is asynchronous to ``clk_mesh``. The ring
+ports have 5 ns each way against the mean ``clk_ring`` arrival at the ring
+port registers, so the ring neighbours' clocks need no balancing beyond that
+budget. Both clocks must run whenever either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - counted from
+   * - ``reqN_*``, ``snpN_*``
+     - ``clk_mesh``
+     - 450 ps in, 400 ps out
+     - the mean clock arrival at the port registers
+   * - ``ring_*``
+     - ``clk_ring``
+     - 5 ns each way
+     - the mean clock arrival at the port registers
+   * - every port, in ``shift``
+     - both, at 10 ns
+     - 5 ns each way
+     - the mean clock arrival at the port registers
+
+Resets
+------
+
+``rst_mesh_n`` and ``rst_ring_n`` may be asserted and released at any time
+relative to the clocks, since the block synchronizes their release. Each must
+be held for at least the minimum length given in the Samphire-SF interface,
+section Reset (32 ns for ``rst_mesh_n``, 30 ns for ``rst_ring_n``). The block
+issues its first request credit on each port no later than 280 ``clk_mesh``
+cycles after ``rst_mesh_n`` rises, once every bank has cleared its RAMs. Until
+then the block ignores requests and completions on the mesh ports and sends
+no snoop flit. Since the stops are reset with the block, no completion is
+outstanding at that time. In test, with ``scan_mode`` high, the reset pins
+reach the registers directly, bypassing the synchronizers.
+
+Outline and pins
+----------------
+
+The block's outline is a 2:1 rectangle of about 556 by 278 um (an estimate
+until the partitions are measured). Every signal pin is on the north, south
+or west edge.
+
+======================  =====  ================================================
+edge and place          layer  pins
+======================  =====  ================================================
+north, over bank 1      M7     ``req0_*``, ``snp0_*``
+north, over bank 2      M7     ``req1_*``, ``snp1_*``
+south, under bank 5     M7     ``req2_*``, ``snp2_*``
+south, under bank 6     M7     ``req3_*``, ``snp3_*``
+west, southern half     M6     ``clk_mesh`` nearest the corner, ``clk_ring``,
+                               ``rst_mesh_n``, ``rst_ring_n``, ``ring_*``,
+                               ``ring_node_id``, ``scan_*``
+east                           none
+======================  =====  ================================================
+
+Banks 0 to 3 form the north row and banks 4 to 7 the south row, each from
+west to east. Each mesh stop should sit just outside the edge at its own
+ports, so that its wires to the block stay short.
+
+Routing layers
+--------------
+
+=========  ====================================================================
+layers     use inside the block's outline
+=========  ====================================================================
+M1 to M7   the block's signals and clock. Closed to chip routing.
+M8, M9     the block's supply straps only. Tracks between the straps are left
+           free for the chip.
+=========  ====================================================================
+
+The partitions route M1 to M6 and the top adds M7. The block's LEF obstructs
+M1 to M7 over the whole outline and M8 and M9 only over its straps.
+
+Power
+-----
+
+The block has one supply, on the nets ``VDD`` and ``VSS``. Its grid has
+rails on M1 and M2 and straps on M5 to M9, and its supply pins are its M9
+straps, which the chip's bump array on M9 feeds directly. The static IR drop inside the block is at most 3% of
+the supply on each rail, 1% inside each partition and 2% in the top, and the
+chip's drop up to the bumps comes on top of it. The analysis takes 4 mW for
+each tag RAM and 2 mW for each LRU RAM, 144 mW of macro power for the whole
+block. The feed points that the block's drop figure assumes are those of the
+top's power grid settings, and the chip must provide bumps at those points.
+
+Ring node number
+----------------
+
+``ring_node_id`` gives the block's node number on the register ring. It must
+be tied to a constant, different for every node on the ring. It is read in
+the ``clk_ring`` domain and may change only while ``rst_ring_n`` is asserted.
+Register accesses name this number in the flit's node field. The register
+map, the flit layout and the error rules are in the Samphire-SF interface,
+sections Register ring and Registers.
+
+Scan
+----
+
+The block has full scan with nine chains. Chains never mix clock domains, so
+no lockup between domains is needed at the chain ends.
+
+=======  ============  =====================================================
+chains   clock         registers
+=======  ============  =====================================================
+0 to 7   ``clk_mesh``  the eight partitions' registers and the top's
+                       ``clk_mesh`` registers
+8        ``clk_ring``  the ring node and the ring side of the crossing
+=======  ============  =====================================================
+
+===========  ===========  =============  ==============================================
+state        ``scan_en``  ``scan_mode``  clocks
+===========  ===========  =============  ==============================================
+functional   0            0              ``clk_mesh`` at 1.0 GHz, ``clk_ring`` at 100 MHz
+shift        1            1              both at 100 MHz
+capture      0            1              one capture pulse
+===========  ===========  =============  ==============================================
+
+``scan_en`` is also the test enable of every clock gate, so all gated clocks
+run during shift. ``scan_mode`` bypasses the reset synchronizers. The chain
+lengths follow from the scan-inserted netlist and are given with it.
+
+Hand-off views
+--------------
+
+The repository's make builds every view from a clean checkout. No view has
+been produced yet.
+
+==========  ===================================================================
+view        contents
+==========  ===================================================================
+GDS         the whole block, partitions and macros merged
+LEF         outline, pins and obstructions
+Liberty     the block's timing model at the slow, typical and fast corners, one
+            file a corner, written without a driving cell on any port
+netlist     Verilog of the top and of ``sf_bank``
+SPEF        parasitics of the top and of ``sf_bank``
+SDC         the ``func`` and ``shift`` modes
+==========  ===================================================================

@@ -1,0 +1,524 @@
+Samphire-SF specification
+=========================
+
+Samphire-SF is a page-classifying snoop filter for a 128-core server
+processor. The chip holds eight copies of the block ``sf_top``, and each copy
+tracks the pages of one eighth of physical memory, chosen by the mesh's page
+hash. For every request from its four mesh stops the block returns one
+decision: suppress the snoop, send it to the page's owner, or broadcast it.
+When a page is reclassified or evicted, the block also sends a flush of the
+page's 64 lines. The block is built on ASAP7 and runs at 1.0 GHz at the slow
+corner.
+
+What is seen at the ports and registers is specified in the Samphire-SF
+interface, which this document does not repeat. Where the two seem to differ,
+the interface specification holds. Figures marked as estimates come from the
+arithmetic in this document or from a simple simulation of the pipeline. Measured
+figures are added beside them with the run that made them.
+
+Structure
+---------
+
+The block is built at two levels. ``sf_bank`` holds one bank of the filter
+and is hardened once as a partition. ``sf_top`` places it eight times, as
+``u_bank0`` to ``u_bank7``, with no parameter override, and holds the logic
+that the banks share.
+
+=======================  ========  =============================================
+unit                     level     function
+=======================  ========  =============================================
+port input registers     sf_top    capture each request flit and split off its
+                                   completion
+port FIFOs               sf_top    8 requests a port, bypassed when empty
+page hash                sf_top    bank and set of the page number
+issue window, arbiters   sf_top    one request a bank a cycle, from the four
+                                   oldest entries of each FIFO
+request crossbar         sf_top    four ports to eight banks
+completion lanes         sf_top    one lane from each port to each bank
+decision buffers         sf_top    4 decisions a bank, with credits to the bank
+decision crossbar        sf_top    eight banks to four snoop ports, snoop credit
+                                   counters
+register ring node       sf_top    ring node, registers, counters, error log and
+                                   the crossing to ``clk_mesh``
+reset logic              sf_top    reset synchronizers and each bank's ``rst_n``
+input queue              sf_bank   4 requests, with credits to the top
+pipeline B1 to B4        sf_bank   admission, RAM read, compare and decision,
+                                   write-back
+pending table            sf_bank   ``PENDING_DEPTH`` entries of requests and
+                                   flushes in flight
+tag RAMs                 sf_bank   four ``fakeram_256x64``, ``u_tag0`` to
+                                   ``u_tag3``
+LRU RAM                  sf_bank   one ``fakeregfile_64x64``, ``u_lru``
+output queue             sf_bank   4 decisions or flushes, with credits from the
+                                   top
+RAM clear                sf_bank   writes every entry and LRU word after
+                                   ``rst_n``
+=======================  ========  =============================================
+
+Every register is clocked by ``clk_mesh`` except those of the ring node and
+its side of the crossing, which are clocked by ``clk_ring``. The field
+positions and constants of both levels are those of the package ``sf_pkg``.
+
+Pipeline and latency
+--------------------
+
+A request passes through seven registers between the request port and the
+snoop port. Cycle 0 is the cycle in which the flit is on the request port.
+
+=====  ===========  ================================================================
+cycle  place        work, ending in the named register
+=====  ===========  ================================================================
+0      top, port    flit captured in the input register, completion split off
+1      top, spine   page hash, FIFO bypass, issue window, per-bank arbitration,
+                    request crossbar and the wire to the bank, ending in the bank's
+                    input register
+2      bank, B1     pending-table match, hold and admission, ending in the RAMs'
+                    address registers
+3      bank, B2     tag and LRU RAM read, ending in the RAM data register
+4      bank, B3     8-way tag compare, parity check, state decode, decision and
+                    victim choice, ending in the result register
+5      bank, B4     tag write-back, LRU update, flush entry, ending in the decision
+                    register that drives ``dec_data``
+6      top, spine   decision crossbar and snoop credit, ending in the snoop output
+                    register
+=====  ===========  ================================================================
+
+The decision of a request that finds the block idle is on the snoop port in
+cycle 7, one cycle inside the 8-cycle bound that the home agent's snoop timer
+assumes. The port FIFO is bypassed when it is empty, and the bank's input
+queue passes a request straight to B1 when it is empty. Without the FIFO
+bypass the path would hold eight registers and the decision would leave in
+cycle 8, exactly at the bound, so no further register can be added to it.
+
+The SRAM read takes 218 ps in the kit's typical view, 240 ps with the 10%
+derate that a typical-only view carries (an estimate until the macro is
+characterized). It is registered before the tag compare, so the compare,
+parity and state decode have a cycle of their own.
+
+Stalls and the bypass
+---------------------
+
+The bank pipeline is in order and has these stalls and one bypass, and no
+others:
+
+* B1 holds a request whose page matches a flush entry in the pending table,
+  until that flush's completion arrives.
+* B1 holds while the pending table is full.
+* B1 holds a request whose set matches the set of a request in B2, B3 or B4,
+  so that a lookup never reads a set that is still being written and never
+  misses a flush that B4 is creating.
+* B1 holds in every cycle in which B4 writes the tag RAMs (a first touch, a
+  state change or a victim), because the tag RAMs are single-port.
+* B4 takes a new flush entry ahead of any admission in B1, and holds while the
+  table is full.
+* The output queue holds B4 when it is full, and the spine's decision credits
+  hold the output queue.
+* The LRU read in B2 takes the field that B4 writes in the same cycle when
+  the two sets share an LRU word. This is the bank's single bypass.
+
+Completion lanes never stall. The hold at B4 on a full table cannot deadlock,
+because every other entry belongs to a decision already sent, and the mesh
+returns every completion whatever the state of the credits.
+
+The input queue keeps a hold in B1 inside the bank. The top issues to a bank
+only with a queue credit in hand, so no hold has to stop the top's issue in
+the same cycle across the partition boundary.
+
+Pending table
+-------------
+
+Each bank's pending table orders requests against flushes. Each entry holds a
+request from its admission in B1, or a flush from its creation in B4, until
+the mesh returns the flit's completion. The table matches an incoming request
+on the 30 page bits that the bank holds (tag and set), and the match and the
+hold that it drives settle in the same cycle. A pipelined match would let a
+request pass a flush. A flush is sent only when no request entry for its page
+remains. Since later requests for the page are held, every such entry is older
+than the flush, and the causing request's own decision leaves first.
+
+``PENDING_DEPTH`` is 40. The accepted range is 24 to 48, and the completion
+tag's 6-bit entry field covers it. An entry lives for the 60-cycle completion
+round trip, counted from the decision leaving the block to its completion
+arriving, plus about 6 cycles inside the block. A bank's share of 3.6
+requests a cycle is 0.45 a cycle, which at a 66-cycle lifetime keeps 30
+entries busy on average. Arrivals at one bank are uneven, so the table needs
+more than the mean. A simple simulation with a 66-cycle lifetime, 8-deep port
+FIFOs and a 6-cycle credit loop gives these rates (estimates):
+
+=================  ==================
+``PENDING_DEPTH``  requests a cycle
+=================  ==================
+32                 3.32
+36                 3.63
+38                 3.75
+40                 3.83
+=================  ==================
+
+The depth is therefore at least 40. It is fixed after the first synthesis,
+within 40 to 48, at the value that comes nearest 26,000 cells a partition.
+
+Throughput
+----------
+
+Each bank starts at most one lookup a cycle. With uniformly hashed pages, a
+FIFO that presents only its head reaches 3.27 requests a cycle, because one
+busy bank blocks its whole port. The issue window looks at the four oldest
+entries of each FIFO and never passes an older entry for the same bank. It
+reaches 3.92 requests a cycle. Both rates are estimates from the simple
+simulation.
+
+The target is 3.6 requests a cycle for a working set that fits the filter,
+after its first touches, when lookups hit and write nothing back. Every
+write-back costs a bubble on the single-port tag RAMs, and every victim costs
+a flush flit and a completion, so a miss-heavy stream runs slower. Its rate is
+measured and reported without a target. The port FIFOs are 8 deep, which
+covers the 6-cycle credit loop at full rate. Each bank takes up to four
+completions a cycle, one on each port's lane.
+
+SRAM organisation
+-----------------
+
+A bank holds 2,048 page entries, 8 ways of 256 sets. An entry is 32 bits:
+tag (22), state (2), owner (7) and even parity (1), at the positions of
+``sf_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - words by bits
+     - contents
+   * - ``fakeram_256x64``
+     - 4
+     - 256 x 64
+     - two ways of one set a word, all four read together at the set address
+   * - ``fakeregfile_64x64``
+     - 1
+     - 64 x 64
+     - the 7-bit tree pseudo-LRU of four sets a word, each in a 16-bit field
+       written with the mask
+
+The kit's model of the tag RAM ORs written data into the word, and the LRU
+RAM's shipped model has ports that differ from its LEF. The project uses its
+own models of both RAMs, which write the data given and have the LEF's ports.
+After ``rst_n`` each bank writes every tag word and LRU word in 256 cycles
+before it returns its first input-queue credit.
+
+Clocks and modes
+----------------
+
+==============  ========  ======================================================
+clock           period    notes
+==============  ========  ======================================================
+``clk_mesh``    1.0 ns    every register but the ring node's, at SS, 0.63 V,
+                          100 C
+``clk_ring``    10 ns     ring node, asynchronous to ``clk_mesh``
+==============  ========  ======================================================
+
+The block is timed in two modes. In ``func`` both clocks run at their own
+periods with ``scan_en`` and ``scan_mode`` low. In ``shift`` both clocks run
+at 10 ns (scan shift at 100 MHz) with ``scan_en`` and ``scan_mode`` high. Clock uncertainty is
+30 ps for setup and 8 ps for hold in both modes. Timing takes 5% derates,
+early and late, on cells and nets. The SRAMs have only a typical view, so
+their delays take a 10% derate, and every figure that rests on them is an
+estimate.
+
+The only crossing between the clocks is the register ring's handshake, which
+passes through two-flop synchronizers and is bounded as a crossing, not timed
+as a path.
+
+Clock plan
+----------
+
+``clk_mesh`` enters the west edge at the southwest corner, where the chip's
+clock spine ends. A trunk on M6 and M7 runs from there to the centre of the
+die, and a balanced tree from the centre reaches the eight partition clock
+pins and the top's own registers. Inside each partition a tree of its own
+reaches the partition's registers and macros.
+
+===========================================  =========
+segment, slow corner                         budget
+===========================================  =========
+``clk_mesh`` pin to a partition clock pin    350 ps
+partition clock pin to its registers         200 ps
+spare                                        45 ps
+limit on insertion                           595 ps
+===========================================  =========
+
+Skew through the hierarchy is at most 100 ps. The top's registers are
+therefore delayed to the mean arrival at the partitions' registers, about
+550 ps (estimate), so that a top register and a bank register on one path see
+nearly the same edge. The trunk's run to bank 3, the far corner from the
+clock's entry, is about 640 um of trunk and tree and is the longest.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers on the
+port's paths, not from the clock pin. The mesh stops are clocked at that
+arrival too (see Decisions), which is what makes a 400 ps output budget
+possible behind 550 ps of insertion.
+
+=================================  ==========  ==========  =====================
+ports of ``sf_top``                input       output      mode
+=================================  ==========  ==========  =====================
+``req*``, ``snp*``                 450 ps      400 ps      ``func``
+``ring_*``                         5 ns        5 ns        ``func``
+every port                         5 ns        5 ns        ``shift``
+=================================  ==========  ==========  =====================
+
+Inside the top, a mesh input has 520 ps (1,000 less 450 and the 30 ps of
+uncertainty) for its pin buffer, up to about 210 um of wire from the edge to
+the input register at the spine's centre, and setup. A mesh output has 570 ps
+for the output register's clock to output and its wire to the edge.
+
+The partition's budgets follow from the top's cycle 1 and cycle 6. Every bank
+output comes from a register, and every bank input except scan goes straight
+into a register, so the bank's own share of each budget is one wire and one
+flop. Wire is taken at about 1 ps an um when repeated at the slow corner, from
+the platform's layer RC and the slow Liberty of its large buffers (estimate).
+Minimum delays are 0 ps throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sf_bank`` ports
+     - dir
+     - delay
+     - outside the bank (estimates)
+     - left to the bank
+   * - ``req_valid``, ``req_data``
+     - in
+     - 600 ps
+     - clock to output 70, page hash 60, FIFO bypass and issue window 60,
+       arbitration 60, crossbar 50, 300 um of wire 300
+     - 370 ps
+   * - ``cmp_valid``, ``cmp_entry``, ``dec_credit``, ``cfg_inject``,
+       ``rst_n``
+     - in
+     - 350 ps
+     - clock to output 70, up to 280 um of wire 280
+     - 620 ps
+   * - ``dec_valid``, ``dec_data``
+     - out
+     - 600 ps
+     - 300 um of wire 300, bank arbitration, snoop credit and crossbar 270,
+       setup 30
+     - 370 ps
+   * - ``req_credit``, ``evt_pulse``
+     - out
+     - 500 ps
+     - 300 um of wire 300, credit counter update or event register enable
+       170, setup 30
+     - 470 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5 ns
+     - ``shift`` mode only
+     -
+
+The last column is what is left of the 1,000 ps cycle after the budget and
+the 30 ps of setup uncertainty. The 300 um of wire reaches from the spine's
+centre to the pins of bank 0, 3, 4 or 7, the farthest banks. The inputs at
+350 ps are driven from top registers near the spine's centre. The event
+pulses are captured in a register of the top beside each bank on the spine,
+and the counters at the spine's west end take them a cycle later, because a
+bank at the east end lies about 450 um from them.
+
+Resets
+------
+
+``rst_mesh_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through two-flop synchronizers in the top. Every other register has a
+synchronous reset or none, because ASAP7's scan flops have no asynchronous
+reset. Each bank takes the synchronized mesh reset as ``rst_n``, driven from a
+top register. ``scan_mode`` bypasses the reset synchronizers, so the reset
+pins reach the registers directly in test. The minimum reset lengths, what
+each reset returns to idle and the behaviour of one domain in reset while the
+other runs are given in the Samphire-SF interface, section Reset.
+
+Test
+----
+
+The block has full scan. Chains never mix clock domains. ``sf_top`` has nine
+chains. Chains 0 to 7 hold the ``clk_mesh`` registers and chain 8 holds the
+``clk_ring`` registers. Each partition declares four chains as ports in its
+RTL, and the top stitches them into its own. Registers with an enable are
+gated through ICG cells behind a wrapper, with the test enable tied to
+``scan_en``, so every gated clock runs during shift.
+
+Floorplan of the partition
+--------------------------
+
+The partition is about 126 by 107 um (estimate until the first synthesis). Its
+size is set from planned standard-cell area and the macros at 52%
+utilization, counting cells and macros over the core.
+
+===============================  ==============
+item                             area
+===============================  ==============
+standard cells with scan         3,900 um2 (estimate)
+four tag RAMs, 16.72 by 42 um    2,809 um2
+LRU RAM, 8.36 by 28 um           234 um2
+cells and macros                 6,943 um2
+core at 52%                      13,352 um2
+outline 126 by 107 um            13,482 um2
+===============================  ==============
+
+The four tag RAMs stand in two stacks of two, one against the west edge and
+one against the east edge. The kit's RAMs have every signal pin on M4 along
+one long edge, and each stack turns that edge toward the logic in the middle,
+mirrored (MY) on the west and unrotated (R0) on the east. The LRU RAM stands
+beside one stack, with its pins also toward the logic and a channel between
+it and the stack, because the tag RAM's pins run along the stack's whole
+inner edge. The pending table and B1 sit next to the pin edge, which faces the spine, so that
+the request, completion and decision wires inside the partition stay short.
+Plain channels between macros are at most 12 um.
+
+Floorplan of the top
+--------------------
+
+The top's outline is a 2:1 rectangle. Banks 0 to 3 form the north row, west
+to east, unrotated (R0) with their pins facing south. Banks 4 to 7 form the
+south row, mirrored (MX) with their pins facing north. Channels between
+partitions are 12 um and the die's edges 8 um. The spine of top logic runs
+east and west between the rows, with the port FIFOs, hash and crossbars at its
+centre and the ring node, register file and crossing at its west end.
+
+============  ===========  ====================  ===========
+instance      row          lower-left corner     orientation
+============  ===========  ====================  ===========
+``u_bank0``   north        8, 163                R0
+``u_bank1``   north        146, 163              R0
+``u_bank2``   north        284, 163              R0
+``u_bank3``   north        422, 163              R0
+``u_bank4``   south        8, 8                  MX
+``u_bank5``   south        146, 8                MX
+``u_bank6``   south        284, 8                MX
+``u_bank7``   south        422, 8                MX
+============  ===========  ====================  ===========
+
+The width is four partitions, three channels and two edges, 4 x 126 + 3 x 12
++ 2 x 8 = 556 um. The height is two partitions, the spine and two edges,
+2 x 107 + 48 + 2 x 8 = 278 um. Both are estimates until the partition's size
+is measured.
+
+The spine is sized from its tracks. At the cut beside the centre, one side
+carries the request, completion and decision lanes of four banks, 160 wires a
+bank by the ports of ``sf_bank``, the event and injection lines of the four
+banks on the other side on their way to the west end, and the reset and scan
+wires of those banks, 720 wires in all. M4 and M6 run east and west and give
+20.8 and 15.6 tracks an um, 36.5 together. At half use, leaving room for the
+power straps and the clock trunk, 720 wires need 40 um. The spine is 48 um,
+which gives room for about 870 wires at half use.
+
+Mesh ports 0 and 1 are on the north edge over banks 1 and 2, and ports 2 and
+3 on the south edge under banks 5 and 6. Their wires cross the partitions
+vertically on M7 to the spine's centre. The clocks, resets, ring and scan pins
+are on the west edge near the southwest corner.
+
+Routing layers and power grid
+-----------------------------
+
+=========  ==============  ====================================================
+level      signal layers   supply
+=========  ==============  ====================================================
+sf_bank    M1 to M6        M1 and M2 rails, M5 and M6 straps, pins on M6
+sf_top     M1 to M7        adds M7, M8 and M9 straps, fed from a bump array on
+                           M9
+=========  ==============  ====================================================
+
+M8 and M9 carry power only. Static IR drop is at most 3% on each rail. The
+drops of the two levels add, so the limit is shared as 1% inside the partition
+and 2% in the top. The analysis takes 4 mW for each tag RAM and 2 mW for each
+LRU RAM, 18 mW of macro power a partition.
+
+Cell lists
+----------
+
+The don't-use list, the clock cells, the hold buffers and the SLVT cap are
+generated from the kit by a script of the flow. Each list only removes cells
+from what the kit offers. SLVT cells are at most 35% of the cells at each
+level, and LVT cells are free. Hold buffers stay under 8% of the cell area.
+
+RC correlation and stage margins
+--------------------------------
+
+Before routing, the flow estimates wires with a per-layer RC for M2 to M7. A
+script sets it first from the kit and then fits it to OpenRCX extraction of
+this block's routed nets. Over the signal nets, the global-route wire delay
+must agree with the extracted delay within 10% median error, at both levels.
+
+Placement, clock tree and global route each have a setup margin. At both
+levels, the drop from each stage's WNS to the sign-off WNS must stay within
+that stage's margin. The margins are set from the first full run and are
+handed over with their correlation data.
+
+Sizes
+-----
+
+==============================  ==================  ======================
+item                            planned (estimate)  the specification's
+                                                    ceiling
+==============================  ==================  ======================
+cells, one partition            26,000              52,000
+cells, top without partitions   16,000              32,000
+cells, whole block              224,000
+SRAM macros                     40 (32 tag, 8 LRU)
+==============================  ==================  ======================
+
+The ceilings are twice the estimates, because synthesis settings alone move
+the count by half. The planned sizes are held by the project's own count and
+set by ``PENDING_DEPTH``.
+
+Decisions
+---------
+
+These points were settled in the Samphire-SF interface, each for the reason
+given.
+
+* While a set holds a way with a parity error, a request that hits no good
+  way is broadcast, allocates nothing and causes no flush, and the bad way is
+  kept until ``rst_mesh_n``. A lookup that simply missed could give the page
+  to a new owner with a plain suppress while the old owner keeps its lines.
+* A request's completion means that the requester has installed the line and
+  every snoop for the request has finished. A flush's completion means that
+  every named core has invalidated the page's lines and written dirty data
+  back. An earlier completion would let a later flush overtake a fill.
+* A mesh stop returns its snoop credits only after its first request credit
+  from the block. Credit pulses sent while the block's counters are in reset
+  would be lost and the port would hang.
+* The mesh stops' flops on the port paths are clocked at the block's mean
+  clock arrival at its port registers, at every corner. The port budgets count
+  from that arrival, and against the clock pin a 400 ps output budget cannot
+  be met behind 550 ps of insertion.
+* A read answered with send to owner installs only a clean shared copy, and
+  the owner's dirty data reaches memory before the read's completion. Reads
+  of a ReadShared page can be suppressed only because no reader then holds an
+  exclusive or dirty copy.
+* A completion for a free entry, for an entry number not below
+  ``PENDING_DEPTH`` or for an unsent flush is logged and dropped. Of two
+  completions for one entry in one cycle, the lowest port frees it. A stale
+  completion after a reset therefore never frees a reused entry.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - response
+   * - crossbar wires crowding the spine's tracks
+     - spine sized from its tracks at 48 um, congestion read at the first
+       placement of the top
+   * - the clock's run from the southwest corner to bank 3 against the 595 ps
+       limit
+     - trunk on M6 and M7 with large buffers, insertion measured at placement
+   * - SRAM read into the tag compare
+     - RAM output registered, compare in the next cycle
+   * - single-cycle match and hold in B1
+     - match on the 30 page bits a bank holds, hold fanout buffered, input
+       queue keeps the hold inside the bank, checked in the first placed
+       timing
