@@ -115,8 +115,12 @@ or dropped. The block counts at most 15 snoop credits a port.
 
 Errors at the credit level are logged and never stall the block. A request
 that arrives while port N's FIFO holds 8 requests is dropped and logged as a
-credit overflow. A snoop credit pulse that would take the count above 15 is
-ignored and logged as a credit overflow.
+credit overflow, and no credit is returned for it, because it took no FIFO
+slot. A snoop credit pulse that would take the count above 15 is ignored and
+logged as a credit overflow. A flit is judged against the FIFO as it stands
+in the cycle in which the flit is in the input register, so a request leaving
+the FIFO in that cycle makes no room for it. A request with a reserved opcode
+that arrives at a full FIFO is logged as both errors and returns no credit.
 
 Page hash
 ---------
@@ -224,8 +228,9 @@ requests for one bank, different ports    admission order between ports is free.
                                           follow the table in the order actually admitted
 requests for one set, different pages     admitted in order, one lookup in the set at a time,
                                           each seeing the previous one's result
-decisions of one bank                     leave the block in admission order, with flushes
-                                          between them
+decisions of one set                      leave the block in admission order, with that
+                                          set's flushes between them
+decisions of one bank, different sets     order between sets is free
 decisions of different banks, one port    order between banks is free
 a completion and a new admission,         the completion is bad, and the admission takes a
 one entry, one cycle                      free entry
@@ -255,9 +260,12 @@ bits       field     meaning
 A request flit whose node equals ``ring_node_id`` is taken from the ring and
 its slot is left empty. If the node is idle the access starts. If the node is
 busy with an earlier access, the flit is turned into a response with the
-error bit set in the same slot. When an access ends, its response (the
-request's fields, ``response`` set, and read data or zero) is sent in the
-first empty slot.
+error bit set in the same slot. An access to an address that is not mapped,
+or that arrives while the mesh domain is in reset, is answered the same way.
+When an access ends, its response (the request's fields, ``response`` set,
+and read data, or zero for a write) is sent in the first empty slot, and the
+node is idle again from the cycle in which that response leaves. Data is
+zero in every response with the error bit set.
 
 A response has the error bit set, and the access was not performed, when the
 address is not mapped, when the mesh domain is in reset at any time during
@@ -267,7 +275,14 @@ Registers
 ---------
 
 Registers are 32 bits at word addresses. An address whose two low bits are
-not zero is not mapped.
+not zero is not mapped. No register takes more than write data bits 7:0, and
+the higher bits of a write are ignored.
+
+When a register write and a hardware update meet in one cycle, the hardware
+update wins for ``ERROR_STATUS`` (a new error stays set) and for
+``ERROR_FIRST`` (an error in the cycle of the clearing write is captured as
+the new first error), and the write wins for a counter (the event in that
+cycle is lost).
 
 ================================  ===========  ======  =================================================
 name                              address      access  function
@@ -323,9 +338,10 @@ bits    field
 31      valid
 ======  ========================================================
 
-Writing 1 to bit B of ``ERROR_INJECT`` arms bank B. The next filter entry
-written by an armed bank is stored with inverted parity, and the bit then
-clears. Reads return the armed bits. A request with a reserved opcode is
+Writing 1 to bit B of ``ERROR_INJECT`` arms bank B, and writing 0 leaves
+the bit as it is. The next filter entry written by an armed bank is stored
+with inverted parity, and the bit then clears. Reads return the armed bits.
+An armed bank that writes no entry stays armed until ``rst_mesh_n``. A request with a reserved opcode is
 logged, dropped and its credit returned, and any completion that it carries
 is still taken.
 
@@ -348,8 +364,8 @@ reset           minimum length  what it returns to idle
 A reset of one domain alone leaves the other domain running:
 
 * During ``rst_mesh_n`` and until the first request credit, requests and
-  completions on the mesh ports are ignored, no snoop flit is sent and snoop
-  credits are ignored. A ring access that is in progress, or that arrives
+  completions on the mesh ports are ignored and nothing is logged, no snoop
+  flit is sent and snoop credits are ignored. A ring access that is in progress, or that arrives
   while the mesh side is in reset, is answered with the error bit and is
   not performed. After its reset the mesh side starts no access until it has
   seen the ring side's request low.
@@ -371,6 +387,8 @@ The block relies on the mesh and the home agent for these rules:
 
 * The mesh returns every completion, whatever the state of either link's
   credits.
+* The home agent sends a request for a line only after the previous request
+  for that line has completed.
 * ``rst_mesh_n`` is asserted only together with the reset of the mesh stops
   and of the caches that the block tracks.
 * A mesh stop returns its snoop credits only after it has received its first
@@ -385,8 +403,10 @@ The block relies on the mesh and the home agent for these rules:
 Latency and throughput
 ----------------------
 
-A request that finds the block idle is seen on the snoop port 7 cycles after
-it is seen on the request port, and never more than 8 cycles when no other
+Latency is counted from the cycle in which a request is on ``reqN_data``
+with ``reqN_valid`` to the cycle in which its decision is on ``snpN_data``
+with ``snpN_valid``. A request that finds the block idle is seen on the
+snoop port 7 cycles after it is seen on the request port, and never more than 8 cycles when no other
 request competes for its bank or snoop port. A stream of requests with
 uniformly hashed pages from a working set that fits the filter, after the
 first touches, with completions returned 60 cycles after each decision
@@ -412,7 +432,7 @@ port              dir  width  function
 ``dec_valid``     out  1      decision or flush to the spine
 ``dec_data``      out  72     decision fields, below
 ``dec_credit``    in   1      one spine decision-buffer credit returned
-``evt_pulse``     out  9      event pulses for the counters and error log
+``evt_pulse``     out  13     event pulses for the counters and error log
 ``cfg_inject``    in   1      arms parity injection for one entry write
 ``scan_en``       in   1      scan shift enable, also the clock gates' test enable
 ``scan_in``       in   4      scan chain inputs
@@ -457,4 +477,8 @@ bits     ``dec_data``
 
 ``evt_pulse`` bits are high for one cycle for each event: 0 lookup, 1
 suppress, 2 suppress with shared only, 3 send to owner, 4 broadcast, 5 flush
-created, 6 a cycle of admission hold, 7 parity error, 8 bad completion.
+created, 6 a cycle of admission hold, 7 parity error, 8 to 11 a bad
+completion on lane 0 to 3, and 12 the armed parity injection has been
+written. A bad-completion bit rises exactly 2 cycles after its lane's
+completion is at the ``cmp_valid`` and ``cmp_entry`` pins, so that the spine
+can log the lane's tag.
