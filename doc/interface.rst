@@ -210,8 +210,10 @@ Ordering is kept for each page by the bank's pending table:
   entry in the table is held until that flush's completion has arrived, and
   its decision leaves after that.
 * No flush passes an earlier request. A flush leaves only after the
-  completions of every earlier request to its page have arrived. The causing
-  request's own decision leaves first.
+  completions of every earlier request to its page have arrived, the causing
+  request's own completion included. The causing request's own decision
+  leaves first. A bank may also hold a flush until the earlier requests of
+  its set have completed.
 
 The bank pipeline is in order. A request held at admission also holds the
 requests behind it in that bank.

@@ -95,11 +95,10 @@ derate that a typical-only view carries (an estimate until the macro is
 characterized). It is registered before the tag compare, so the compare,
 parity and state decode have a cycle of their own.
 
-Stalls and the bypass
----------------------
+Stalls
+------
 
-The bank pipeline is in order and has these stalls and one bypass, and no
-others:
+The bank pipeline is in order and has these stalls, and no others:
 
 * B1 holds a request whose page matches a flush entry in the pending table,
   until that flush's completion arrives.
@@ -113,12 +112,21 @@ others:
   table is full.
 * The output queue holds B4 when it is full, and the spine's decision credits
   hold the output queue.
-* The LRU read in B2 takes the field that B4 writes in the same cycle when
-  the two sets share an LRU word. This is the bank's single bypass.
 
-Completion lanes never stall. The hold at B4 on a full table cannot deadlock,
-because every other entry belongs to a decision already sent, and the mesh
-returns every completion whatever the state of the credits.
+The plan also named one bypass, in which the LRU read in B2 takes the field
+that B4 writes in the same cycle when the two sets share an LRU word. It is
+not built. The LRU RAM is written with the field's mask, a read in the cycle
+of a write returns the old word, and the set interlock keeps B4's own set out
+of B1, so the read never needs B4's field. The pipeline model confirms that
+removing the bypass breaks no property.
+
+Completion lanes never stall. The hold at B4 on a full table cannot deadlock
+at any accepted depth. Requests in B2 and B3 hold entries whose decisions
+have not been sent, so at most three entries wait on the pipeline itself, and
+with 24 entries or more at least one entry belongs to a decision already
+sent or to a flush waiting for such completions. The mesh returns every
+completion whatever the state of the credits. With three entries or fewer
+the table can deadlock, which the pipeline model shows.
 
 The input queue keeps a hold in B1 inside the bank. The top issues to a bank
 only with a queue credit in hand, so no hold has to stop the top's issue in
@@ -132,9 +140,13 @@ request from its admission in B1, or a flush from its creation in B4, until
 the mesh returns the flit's completion. The table matches an incoming request
 on the 30 page bits that the bank holds (tag and set), and the match and the
 hold that it drives settle in the same cycle. A pipelined match would let a
-request pass a flush. A flush is sent only when no request entry for its page
-remains. Since later requests for the page are held, every such entry is older
-than the flush, and the causing request's own decision leaves first.
+request pass a flush. A flush is sent only when no earlier request entry of
+its set remains. The bank records those entries when the flush is created, a
+superset of the entries for its page that costs little waiting and needs no
+page compare between entries. Since later requests for the page are held,
+every entry for the page is older than the flush, and the causing request's
+own decision leaves first. Request and flush entries both take the lowest
+free entry.
 
 ``PENDING_DEPTH`` is 40. The accepted range is 24 to 48, and the completion
 tag's 6-bit entry field covers it. An entry lives for the 60-cycle completion
