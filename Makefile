@@ -1,0 +1,36 @@
+# Every result is rebuilt from the committed files into build/.
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+NUM_CORES ?= 6
+SIGNOFF_CORES ?= 4
+
+.PHONY: all ci-install bench ci-bench-top ci-bench-bank mutants model model-test signoff clean
+
+all: bank-place top-place
+
+include $(wildcard flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/checks.mk)
+
+# tools the checks need beyond the machine's image
+ci-install:
+	python3 -c "import pytest" 2>/dev/null || python3 -m pip install --quiet pytest
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+# bench on the RTL, at both levels
+ci-bench-top:
+	signoff run signoff/sf_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/sf_top.bench
+
+ci-bench-bank:
+	signoff run signoff/sf_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/sf_bank.bench
+
+bench: ci-bench-top ci-bench-bank
+
+mutants:
+	signoff run signoff/sf_bank.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/sf_bank.mutants
+	signoff run signoff/sf_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/sf_top.mutants
+
+model-test:
+	python3 -m pytest -q model/tests
+
+clean:
+	rm -rf build/*

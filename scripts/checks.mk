@@ -1,0 +1,66 @@
+CHECK_WORK := build/checks
+CHECK_CASES := tests/cases/checks
+CHECK_OPENROAD := openroad -python -no_splash -exit -threads 1
+
+# the latest stage of each level; a missing database fails the check that reads it
+CHECK_BANK_DIR := build/sf_bank/results/asap7/sf_bank/base
+CHECK_TOP_DIR := build/sf_top/results/asap7/sf_top/base
+CHECK_BANK_ODB ?= $(or $(lastword $(wildcard $(addprefix $(CHECK_BANK_DIR)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(CHECK_BANK_DIR)/3_place.odb)
+CHECK_TOP_PLACED_ODB ?= $(or $(lastword $(wildcard $(addprefix $(CHECK_TOP_DIR)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(CHECK_TOP_DIR)/3_place.odb)
+CHECK_TOP_ODB ?= $(or $(lastword $(wildcard $(addprefix $(CHECK_TOP_DIR)/,2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(CHECK_TOP_DIR)/2_floorplan.odb)
+
+# A bad input passes only when the script exits 1 and prints its own FAIL line,
+# so a crash or a missing tool is not taken for a caught fault.
+define expect_failure
+mkdir -p $(CHECK_WORK)
+$(1) > $(CHECK_WORK)/$(2).log 2>&1; echo $$? > $(CHECK_WORK)/$(2).status; cat $(CHECK_WORK)/$(2).log
+test "$$(cat $(CHECK_WORK)/$(2).status)" = 1 && grep -q "$(3) FAIL" $(CHECK_WORK)/$(2).log
+endef
+
+.PHONY: own-checks check-reset check-slvt-bank check-slvt-top check-hold-bank check-hold-top \
+  check-utilization check-channels check-reset-fault check-slvt-fault check-hold-fault \
+  check-utilization-fault check-channels-fault
+
+own-checks: check-reset check-slvt-bank check-slvt-top check-hold-bank check-hold-top \
+  check-utilization check-channels check-reset-fault check-slvt-fault check-hold-fault \
+  check-utilization-fault check-channels-fault
+
+# four-state reset simulation
+check-reset:
+	python3 scripts/reset_check.py --work $(CHECK_WORK)/reset
+
+check-reset-fault:
+	python3 scripts/reset_check.py --work $(CHECK_WORK)/reset_fault --expect-finding \
+	  --patch $(CHECK_CASES)/credits_owed_unreset.patch
+
+# cell lists
+check-slvt-bank:
+	$(CHECK_OPENROAD) scripts/slvt_share.py $(CHECK_BANK_ODB)
+
+check-slvt-top:
+	$(CHECK_OPENROAD) scripts/slvt_share.py $(CHECK_TOP_PLACED_ODB)
+
+check-hold-bank:
+	$(CHECK_OPENROAD) scripts/hold_buffer_share.py $(CHECK_BANK_ODB)
+
+check-hold-top:
+	$(CHECK_OPENROAD) scripts/hold_buffer_share.py $(CHECK_TOP_PLACED_ODB)
+
+check-slvt-fault:
+	$(call expect_failure,$(CHECK_OPENROAD) scripts/slvt_share.py $(CHECK_CASES)/slvt_over_limit.def,slvt_fault,SLVT SHARE)
+
+check-hold-fault:
+	$(call expect_failure,$(CHECK_OPENROAD) scripts/hold_buffer_share.py $(CHECK_CASES)/hold_buffers_over_limit.def,hold_fault,HOLD BUFFER SHARE)
+
+# floorplan
+check-utilization:
+	$(CHECK_OPENROAD) scripts/partition_utilization.py $(CHECK_BANK_ODB)
+
+check-channels:
+	$(CHECK_OPENROAD) scripts/channel_width.py $(CHECK_TOP_ODB)
+
+check-utilization-fault:
+	$(call expect_failure,$(CHECK_OPENROAD) scripts/partition_utilization.py $(CHECK_CASES)/utilization_over_target.def,utilization_fault,UTILIZATION)
+
+check-channels-fault:
+	$(call expect_failure,$(CHECK_OPENROAD) scripts/channel_width.py $(CHECK_CASES)/channels_too_wide.def --lef $(CHECK_CASES)/sf_bank_outline.lef,channels_fault,CHANNEL WIDTH)
