@@ -419,7 +419,10 @@ slower. Its rate is measured and reported without a target.
 Ports of sf_bank
 ----------------
 
-``sf_bank`` is one bank. Its ports are clocked by ``clk_mesh``.
+``sf_bank`` is one bank. Its ports are clocked by ``clk_mesh``. Its
+parameter ``PENDING_DEPTH`` sets the pending-table entries of each bank,
+within the accepted range of 24 to 48, and the completion tag's entry field
+addresses it.
 
 ================  ===  =====  ===================================================
 port              dir  width  function

@@ -365,6 +365,25 @@ class Block:
     def credit_overflow(self, port):
         self.log_errors([(ERROR_CREDIT_OVERFLOW, 0, port, 0)])
 
+    def request_into_full_fifo(self, port, op):
+        # the flit took no FIFO slot, so no credit is returned for it
+        errors = [(ERROR_CREDIT_OVERFLOW, 0, port, 0)]
+        if op not in (OPCODE_NONE, OPCODE_READ, OPCODE_WRITE):
+            errors.append((ERROR_RESERVED_OPCODE, 0, port, 0))
+        self.log_errors(errors)
+        return False
+
+    def count_events(self, events):
+        for bank, number in events:
+            self.banks[bank].counters[number] += 1
+
+    def write_in_cycle(self, address, data, errors=(), events=()):
+        # a new error survives a clearing write in its cycle, while a counter write loses the event
+        self.count_events(events)
+        unmapped = self.write(address, data)
+        self.log_errors(list(errors))
+        return unmapped
+
     def inject(self):
         return sum(int(bank.armed) << bank.number for bank in self.banks)
 
@@ -386,6 +405,7 @@ class Block:
         return self.banks[bank].counters[number] & 0xFFFFFFFF, False
 
     def write(self, address, data):
+        data &= 0xFF
         if address & 0x3:
             return True
         if address == REGISTER_ID:

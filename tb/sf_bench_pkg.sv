@@ -82,6 +82,10 @@ package sf_bench_pkg;
     return flit;
   endfunction
 
+  function automatic logic [38:0] line_key(logic [32:0] page, logic [5:0] line);
+    return {page, line};
+  endfunction
+
   function automatic string decision_name(logic kind, logic [1:0] code);
     if (kind == SNP_KIND_FLUSH) begin
       return code == FLUSH_FROM_OWNER ? "flush from owner" : "flush from all";
@@ -124,6 +128,7 @@ package sf_bench_pkg;
     logic [8:0] ctag;
     longint due;
     logic flush;
+    logic [38:0] line;
   } completion_t;
 
   typedef struct {
@@ -195,8 +200,24 @@ package sf_bench_pkg;
       return {20'd0, port, txn};
     endfunction
 
+    // injection is bank-wide while decisions of different sets may leave in any order,
+    // so the bench arms only a bank with no request in flight and then sends it one at a time
     function void arm(logic [BANKS-1:0] banks);
+      foreach (waiting[k]) begin
+        if (banks[page_bank(waiting[k].page)]) begin
+          bench_fail($sformatf("bench armed bank %0d with a request in flight", page_bank(waiting[k].page)));
+        end
+      end
       armed |= banks;
+    endfunction
+
+    function int entries_in_use(int bank);
+      int count;
+      count = expected[bank].size();
+      for (int e = 0; e < ENTRY_NUMBERS; e++) begin
+        count += int'(live[bank][e]);
+      end
+      return count;
     endfunction
 
     function int outstanding();
@@ -562,6 +583,11 @@ package sf_bench_pkg;
     int requests_sent;
     int credit_empty_cycles;
     int snoop_empty_cycles;
+    int line_wait_cycles;
+
+    // the home agent sends a request for a line only after the previous one for that line has completed
+    static int lines_open [logic [38:0]];
+    static int lines_queued [logic [38:0]];
 
     int snoop_depth;
     int snoop_initial;
@@ -612,6 +638,28 @@ package sf_bench_pkg;
       completions.delete();
       held.delete();
       raw.delete();
+      lines_open.delete();
+      lines_queued.delete();
+    endfunction
+
+    static function bit line_free(logic [32:0] page, logic [5:0] line);
+      return !lines_open.exists(line_key(page, line)) && !lines_queued.exists(line_key(page, line));
+    endfunction
+
+    static function void line_count(ref int lines [logic [38:0]], input logic [38:0] key, input int step);
+      if (!lines.exists(key)) begin
+        lines[key] = 0;
+      end
+      lines[key] += step;
+      if (lines[key] <= 0) begin
+        lines.delete(key);
+      end
+    endfunction
+
+    function void completion_sent(completion_t completion);
+      if (!completion.flush) begin
+        line_count(lines_open, completion.line, -1);
+      end
     endfunction
 
     function logic [9:0] push(logic [3:0] op, logic [6:0] core, logic [32:0] page, logic [5:0] line);
@@ -625,6 +673,7 @@ package sf_bench_pkg;
       request.sent_cycle = 0;
       next_txn++;
       requests.push_back(request);
+      line_count(lines_queued, line_key(page, line), 1);
       return request.txn;
     endfunction
 
@@ -652,9 +701,11 @@ package sf_bench_pkg;
       return 1'b0;
     endfunction
 
+    // the test sends a dropped completion itself, and the line counts as completed from here
     function bit drop_held(logic [8:0] ctag);
       foreach (held[i]) begin
         if (held[i].ctag == ctag) begin
+          completion_sent(held[i]);
           held.delete(i);
           return 1'b1;
         end
@@ -690,8 +741,14 @@ package sf_bench_pkg;
         end
         valid = 1'b1;
       end
+      else if (raw.size() == 0 && credits > 0 && requests.size() > 0
+               && lines_open.exists(line_key(requests[0].page, requests[0].line))) begin
+        line_wait_cycles++;
+      end
       else if (raw.size() == 0 && credits > 0 && requests.size() > 0) begin
         request = requests.pop_front();
+        line_count(lines_queued, line_key(request.page, request.line), -1);
+        line_count(lines_open, line_key(request.page, request.line), 1);
         data = request_flit(request.op, request.core, request.page, request.line, request.txn, 1'b0, '0);
         credits--;
         requests_sent++;
@@ -711,6 +768,7 @@ package sf_bench_pkg;
         if (pick >= 0) begin
           data[REQ_CMP_VALID_BIT] = 1'b1;
           data[REQ_CMP_TAG_LSB +: CMP_TAG_WIDTH] = completions[pick].ctag;
+          completion_sent(completions[pick]);
           completions.delete(pick);
           valid = 1'b1;
         end
@@ -752,6 +810,7 @@ package sf_bench_pkg;
       delay = delay_min == delay_max ? delay_min : random_range(delay_min, delay_max);
       completion.ctag = snoop_data[SNP_CMP_TAG_LSB +: CMP_TAG_WIDTH];
       completion.flush = snoop_data[SNP_KIND_BIT];
+      completion.line = line_key(snoop_data[SNP_PAGE_LSB +: PAGE_WIDTH], snoop_data[SNP_LINE_LSB +: LINE_WIDTH]);
       completion.due = cycle + delay;
       if ((completion.flush && hold_flushes) || (!completion.flush && hold_decisions)) begin
         held.push_back(completion);

@@ -264,6 +264,7 @@ module sf_top_tb;
   bit ring_trace = $test$plusargs("ring_trace");
   int ring_forwarded;
   int ring_busy_responses;
+  bit ring_own_slot [int];
 
   always @(posedge clk_ring) begin
     if (!rst_ring_n) begin
@@ -328,6 +329,9 @@ module sf_top_tb;
     end
     if (!flit[RING_ERROR_BIT] && flit[RING_WRITE_BIT] && flit[31:0] != 0) begin
       bench_fail($sformatf("ring write response %h carries data", flit));
+    end
+    if (flit[RING_ERROR_BIT] && flit[31:0] != 0) begin
+      bench_fail($sformatf("ring error response %h carries data", flit));
     end
     if (access.id >= 0) begin
       ring_status[access.id] = flit[RING_ERROR_BIT] ? RING_ERROR : RING_OK;
@@ -396,6 +400,9 @@ module sf_top_tb;
           ring_open.push_back('{flit: previous.data, id: previous.id});
         end
         if (busy) begin
+          if (previous.id >= 0) begin
+            ring_own_slot[previous.id] = 1'b1;
+          end
           ring_response_to(ring_out_data, ring_open.size() - 1);
         end
         else if (ring_out_valid) begin
@@ -475,9 +482,14 @@ module sf_top_tb;
   task automatic expect_ring_error(logic write, logic [15:0] address, string what);
     logic [31:0] data;
     int status;
-    ring_access(write, address, 32'h1234_5678, data, status);
+    int id;
+    ring_send(ring_flit(write, address, write ? 32'h1234_5678 : 32'd0, RING_NODE), id);
+    ring_wait(id, data, status);
     if (status != RING_ERROR) begin
       bench_fail($sformatf("%s: access to %h answered with status %0d, expected the error bit", what, address, status));
+    end
+    else if (!ring_own_slot.exists(id)) begin
+      bench_fail($sformatf("%s: error response to %h did not come in the request's own slot", what, address));
     end
   endtask
 
@@ -582,8 +594,14 @@ module sf_top_tb;
     end
   endtask
 
+  // a line is picked that has no request open, as the home agent would send another line meanwhile
   function automatic logic [9:0] issue(int port, logic [3:0] op, logic [6:0] core, logic [32:0] page);
-    return stops[port].push(op, core, page, 6'(random_below(64)));
+    logic [5:0] line;
+    line = 6'(random_below(64));
+    for (int i = 0; i < 64 && !sf_mesh_stop::line_free(page, line); i++) begin
+      line = 6'(random_below(64));
+    end
+    return stops[port].push(op, core, page, line);
   endfunction
 
   task automatic wait_decision(int port, logic [9:0] txn, output seen_t seen);

@@ -60,6 +60,7 @@ task automatic test_workload();
     sent_start += stops[p].requests_sent;
     stops[p].credit_empty_cycles = 0;
     stops[p].snoop_empty_cycles = 0;
+    stops[p].line_wait_cycles = 0;
   end
   window_start = cycle;
   wait_cycles(MEASURE_CYCLES);
@@ -76,8 +77,8 @@ task automatic test_workload();
   $display("workload: %0d requests in %0d cycles, %0d decisions and %0d flushes in the whole run",
            total, cycle - window_start, scoreboard.decisions, scoreboard.flushes);
   for (int p = 0; p < PORTS; p++) begin
-    $display("workload: port %0d waited for a request credit in %0d cycles and had no snoop credit in %0d cycles",
-             p, stops[p].credit_empty_cycles, stops[p].snoop_empty_cycles);
+    $display("workload: port %0d waited for a request credit in %0d cycles, for an open line in %0d and had no snoop credit in %0d",
+             p, stops[p].credit_empty_cycles, stops[p].line_wait_cycles, stops[p].snoop_empty_cycles);
   end
   $display("FIGURE requests_per_cycle %0.3f", rate);
   wait_quiet(5000, "workload");
@@ -126,6 +127,17 @@ task automatic test_states();
   logic [6:0] b;
   logic [6:0] c;
   logic [6:0] d;
+  seen_t first_read;
+  seen_t fill;
+  logic [32:0] fill_pages [$];
+  logic [8:0] fill_tags [$];
+  logic [9:0] stuck_txn;
+  logic [9:0] case_txns [3];
+  seen_t case_seen [3];
+  bit stuck;
+  int filled;
+  int early;
+  int in_use;
 
   a = port_core(0, 1);
   b = port_core(1, 2);
@@ -205,8 +217,8 @@ task automatic test_states();
   if (held_request.flit[SNP_CODE_LSB +: 2] != DECISION_SUPPRESS_SHARED) begin
     bench_fail("held request did not see the ReadShared state");
   end
-  if (behind.cycle <= held_request.cycle) begin
-    bench_fail("the request behind a held request in the same bank left before it");
+  if (behind.cycle <= release_cycle) begin
+    bench_fail("the request behind a held request in the same bank was decided before the flush's completion");
   end
   if (!(cause.cycle < flush.cycle)) begin
     bench_fail("flush left before its causing decision");
@@ -239,6 +251,104 @@ task automatic test_states();
   if (cause.cycle >= flush.cycle) begin
     bench_fail("flush left before its causing decision");
   end
+  wait_quiet(2000, "flush behind earlier requests");
+
+  // a second line of a Private page requested before the first request completes
+  page = page_in(3, 46);
+  stops[0].hold_decisions = 1'b1;
+  stops[1].hold_decisions = 1'b1;
+  txn = stops[1].push(OPCODE_READ, b, page, 6'd0);
+  wait_decision(1, txn, first_read);
+  from = scoreboard.flushes_sent.size();
+  txn = stops[0].push(OPCODE_WRITE, a, page, 6'd1);
+  wait_decision(0, txn, cause);
+  if (first_read.flit[SNP_CODE_LSB +: 2] != DECISION_SUPPRESS
+      || cause.flit[SNP_CODE_LSB +: 2] != DECISION_OWNER
+      || cause.flit[SNP_OWNER_LSB +: CORE_WIDTH] != b) begin
+    bench_fail("second line of a Private page: expected suppress, then send to owner naming the first reader");
+  end
+  wait_cycles(100);
+  void'(stops[0].release_one(cause.flit[SNP_CMP_TAG_LSB +: CMP_TAG_WIDTH]));
+  wait_cycles(100);
+  if (flush_index(page, from) >= 0) begin
+    bench_fail("flush left after the writer's completion but before the first reader's");
+  end
+  release_cycle = cycle;
+  void'(stops[1].release_one(first_read.flit[SNP_CMP_TAG_LSB +: CMP_TAG_WIDTH]));
+  stops[0].hold_decisions = 1'b0;
+  stops[1].hold_decisions = 1'b0;
+  expect_flush(page, from, FLUSH_FROM_OWNER, b, "second line of a Private page");
+  wait_flush(page, from, flush);
+  if (flush.cycle <= release_cycle) begin
+    bench_fail("flush left before the first reader's completion was sent");
+  end
+  wait_quiet(2000, "second line of a Private page");
+
+  // the pending table filled to the last entry, then a flush needed while the last entries are taken
+  page = page_in(6, 200);
+  expect_decision(2, OPCODE_READ, c, page, DECISION_SUPPRESS, 0, "page for the full table", seen);
+  wait_quiet(500, "full table set up");
+  stops[0].hold_decisions = 1'b1;
+  stuck = 1'b0;
+  filled = 0;
+  for (int s = 0; s < 64 && !stuck; s++) begin
+    fill_pages.push_back(page_in(6, s));
+    txn = issue(0, OPCODE_READ, a, fill_pages[s]);
+    for (int i = 0; i < 40 && !scoreboard.decided.exists({20'd0, 2'd0, txn}); i++) begin
+      wait_cycles(1);
+    end
+    if (scoreboard.decided.exists({20'd0, 2'd0, txn})) begin
+      fill = scoreboard.decided[{20'd0, 2'd0, txn}];
+      fill_tags.push_back(fill.flit[SNP_CMP_TAG_LSB +: CMP_TAG_WIDTH]);
+      filled++;
+    end
+    else begin
+      stuck = 1'b1;
+      stuck_txn = txn;
+    end
+  end
+  $display("full table: bank 6 stopped admitting after %0d requests with their completions held", filled);
+  if (!stuck || filled < 24 || filled > MAX_PENDING_DEPTH) begin
+    bench_fail($sformatf("bank 6 took %0d requests with completions held, outside the specification's depth range of 24 to %0d",
+                         filled, MAX_PENDING_DEPTH));
+  end
+  if (stuck && filled >= 24) begin
+    void'(stops[0].release_one(fill_tags[0]));
+    wait_decision(0, stuck_txn, fill);
+    fill_tags.push_back(fill.flit[SNP_CMP_TAG_LSB +: CMP_TAG_WIDTH]);
+    for (int i = 1; i <= 3; i++) begin
+      void'(stops[0].release_one(fill_tags[i]));
+    end
+    wait_cycles(30);
+    from = scoreboard.flushes_sent.size();
+    case_txns[0] = issue(0, OPCODE_READ, a, page);
+    case_txns[1] = issue(0, OPCODE_READ, a, fill_pages[4]);
+    case_txns[2] = issue(0, OPCODE_READ, a, fill_pages[5]);
+    wait_cycles(100);
+    early = 0;
+    for (int i = 0; i < 3; i++) begin
+      early += int'(scoreboard.decided.exists({20'd0, 2'd0, case_txns[i]}));
+    end
+    in_use = scoreboard.entries_in_use(6);
+    $display("full table: %0d of the 3 decisions left before a completion, %0d entries in use", early, in_use);
+    if (in_use > filled) begin
+      bench_fail($sformatf("bank 6 has %0d entries in use after it stopped admitting at %0d", in_use, filled));
+    end
+    void'(stops[0].release_one(fill_tags[4]));
+    for (int i = 0; i < 3; i++) begin
+      wait_decision(0, case_txns[i], case_seen[i]);
+    end
+    if (case_seen[0].flit[SNP_CODE_LSB +: 2] != DECISION_OWNER || case_seen[0].flit[SNP_OWNER_LSB +: CORE_WIDTH] != c) begin
+      bench_fail("full table: the read of the Private page was not sent to its owner");
+    end
+    wait_cycles(50);
+    if (flush_index(page, from) >= 0) begin
+      bench_fail("full table: flush left before the causing request's completion");
+    end
+  end
+  stops[0].hold_decisions = 1'b0;
+  stops[0].release_held();
+  wait_quiet(3000, "full table");
 endtask
 
 task automatic test_victims();
@@ -257,6 +367,8 @@ task automatic test_victims();
   real rate;
   logic [32:0] page;
   bit known [logic [32:0]];
+  logic [32:0] burst [9];
+  int touch_order [8] = '{3, 6, 0, 5, 2, 7, 1, 4};
 
   set_completion_delay(10, 30);
 
@@ -292,6 +404,21 @@ task automatic test_victims();
     end
   end
   wait_quiet(2000, "victim order");
+
+  // fills and touches of one set sent back to back, so each lookup must see the last one's LRU update
+  for (int i = 0; i < 9; i++) begin
+    burst[i] = make_page(3'd3, 8'd78, {4'(i), 18'(random_word())});
+  end
+  for (int i = 0; i < 8; i++) begin
+    void'(issue(0, OPCODE_READ, port_core(0, 8 + i), burst[i]));
+  end
+  foreach (touch_order[i]) begin
+    void'(issue(0, OPCODE_READ, port_core(0, 8 + touch_order[i]), burst[touch_order[i]]));
+  end
+  from = scoreboard.flushes_sent.size();
+  void'(issue(0, OPCODE_WRITE, port_core(0, 20), burst[8]));
+  expect_flush(burst[3], from, FLUSH_FROM_OWNER, port_core(0, 11), "victim after back-to-back touches");
+  wait_quiet(2000, "one set back to back");
 
   // a victim whose page still has requests in flight
   stops[0].hold_decisions = 1'b1;
@@ -460,6 +587,10 @@ task automatic test_errors();
   register_write(REG_ERROR_INJECT, 32'h10);
   scoreboard.arm(8'h10);
   register_expect(REG_ERROR_INJECT, 32'h10, "armed bank 4");
+  register_write(REG_ERROR_INJECT, 32'h0);
+  register_expect(REG_ERROR_INJECT, 32'h10, "writing 0 leaves an armed bit");
+  register_write(REG_ERROR_INJECT, 32'hffff_ff00);
+  register_expect(REG_ERROR_INJECT, 32'h10, "write data above bit 7 arms nothing");
   expect_decision(0, OPCODE_READ, a, pages[1], DECISION_SUPPRESS, 0, "first touch stored with bad parity", seen);
   wait_quiet(500, "parity injection");
   register_expect(REG_ERROR_INJECT, 0, "arm cleared by the write");
@@ -473,6 +604,8 @@ task automatic test_errors();
   wait_quiet(1000, "parity");
   register_expect(REG_ERROR_STATUS, 32'h1, "parity error logged");
   register_expect(REG_ERROR_FIRST, 32'h8000_0000 | (4 << 2) | ERROR_PARITY, "parity error first");
+  register_write(REG_ERROR_STATUS, 32'hffff_ff00);
+  register_expect(REG_ERROR_STATUS, 32'h1, "write data above bit 7 clears nothing");
   register_write(REG_ERROR_STATUS, 32'h1);
   register_write(REG_ERROR_FIRST, 0);
   register_expect(REG_ERROR_STATUS, 0, "parity cleared");
@@ -494,6 +627,15 @@ task automatic test_errors();
   wait_cycles(20);
   register_expect(REG_ERROR_FIRST, 32'h8000_0000 | (32'({3'd6, 6'd63}) << 7) | (6 << 2) | ERROR_BAD_COMPLETION,
                   "completion beyond the table");
+  register_write(REG_ERROR_FIRST, 0);
+  register_write(REG_ERROR_STATUS, 32'hf);
+
+  // bad completions on two lanes of one bank in one cycle, the lower lane with its own tag is first
+  stops[3].push_raw(request_flit(OPCODE_NONE, 0, 0, 0, 0, 1'b1, {3'd6, 6'd62}), 1'b0, 1'b0);
+  stops[1].push_raw(request_flit(OPCODE_NONE, 0, 0, 0, 0, 1'b1, {3'd6, 6'd61}), 1'b0, 1'b0);
+  wait_cycles(20);
+  register_expect(REG_ERROR_FIRST, 32'h8000_0000 | (32'({3'd6, 6'd61}) << 7) | (1 << 5) | (6 << 2) | ERROR_BAD_COMPLETION,
+                  "two bad completions in one cycle");
   register_write(REG_ERROR_FIRST, 0);
   register_write(REG_ERROR_STATUS, 32'hf);
 
@@ -578,13 +720,26 @@ task automatic test_errors();
   wait_cycles(50);
   stops[3].push_raw(request_flit(OPCODE_READ, port_core(3, 2), page_in(3, 99), 0, 10'h3fe, 1'b0, 0), 1'b0, 1'b0);
   wait_cycles(20);
-  stops[1].hold_flushes = 1'b0;
-  stops[1].release_held();
-  wait_quiet(5000, "request credit overflow");
   register_expect(REG_ERROR_STATUS, 32'h2, "request into a full FIFO");
   register_expect(REG_ERROR_FIRST, 32'h8000_0000 | (3 << 5) | ERROR_CREDIT_OVERFLOW, "request into a full FIFO");
   register_write(REG_ERROR_FIRST, 0);
   register_write(REG_ERROR_STATUS, 32'h2);
+
+  // reserved opcode into the same full FIFO, both errors and no credit
+  if (stops[3].credits != 0) begin
+    bench_fail("port 3 FIFO no longer full for the reserved opcode");
+  end
+  stops[3].push_raw(request_flit(4'd11, port_core(3, 2), page_in(3, 98), 0, 10'h3fd, 1'b0, 0), 1'b0, 1'b0);
+  wait_cycles(20);
+  register_expect(REG_ERROR_STATUS, 32'ha, "reserved opcode into a full FIFO");
+  register_expect(REG_ERROR_FIRST, 32'h8000_0000 | (3 << 5) | ERROR_CREDIT_OVERFLOW, "reserved opcode into a full FIFO");
+  register_write(REG_ERROR_FIRST, 0);
+  register_write(REG_ERROR_STATUS, 32'ha);
+
+  // the credit bound in every stop fails if either dropped flit returned a credit
+  stops[1].hold_flushes = 1'b0;
+  stops[1].release_held();
+  wait_quiet(5000, "request credit overflow");
 
   // snoop credit beyond 15
   wait_cycles(20);
@@ -613,6 +768,31 @@ task automatic test_errors();
   register_expect(REG_ERROR_STATUS, 32'h8, "one bit cleared");
   register_write(REG_ERROR_FIRST, 32'hffff_ffff);
   register_expect(REG_ERROR_FIRST, 0, "any write clears the first error");
+  register_write(REG_ERROR_STATUS, 32'h8);
+
+  // register writes while a bad completion arrives in every cycle
+  stops[1].push_raw(request_flit(4'd13, port_core(1, 1), 0, 0, 10'h3fc, 1'b0, 0), 1'b1, 1'b0);
+  wait_cycles(20);
+  for (int i = 0; i < 1000; i++) begin
+    stops[2].push_raw(request_flit(OPCODE_NONE, 0, 0, 0, 0, 1'b1, {3'd6, 6'd62}), 1'b0, 1'b0);
+  end
+  wait_cycles(20);
+  register_expect(REG_ERROR_FIRST, 32'h8000_0000 | (1 << 5) | ERROR_RESERVED_OPCODE, "first error before the stream");
+  register_write(REG_ERROR_FIRST, 0);
+  register_expect(REG_ERROR_FIRST, 32'h8000_0000 | (32'({3'd6, 6'd62}) << 7) | (2 << 5) | (6 << 2) | ERROR_BAD_COMPLETION,
+                  "first error captured again after a clearing write");
+  register_write(REG_ERROR_STATUS, 32'hc);
+  register_expect(REG_ERROR_STATUS, 32'h4, "bit of an error in every cycle stays set, the other clears");
+  if (stops[2].raw.size() == 0) begin
+    bench_fail("the stream of bad completions ended before the register checks");
+  end
+  while (stops[2].raw.size() > 0) begin
+    wait_cycles(1);
+  end
+  wait_cycles(20);
+  register_write(REG_ERROR_FIRST, 0);
+  register_write(REG_ERROR_STATUS, 32'hf);
+  register_expect(REG_ERROR_STATUS, 0, "after the stream");
 
   // stale completion after a mesh reset
   page = page_in(5, 67);
@@ -641,6 +821,7 @@ task automatic test_ring();
   int second_status;
   seen_t flush;
   logic [32:0] page;
+  longint start;
   logic [15:0] unmapped [6] = '{16'h0002, 16'h0010, 16'h00fc, 16'h011c, 16'h0200, 16'hfffc};
 
   register_expect(REG_ID, ID_VALUE, "ID");
@@ -680,6 +861,16 @@ task automatic test_ring();
   page = page_in(1, 5);
   hold_bank_on_flush(1, page, flush);
   void'(issue(2, OPCODE_READ, port_core(2, 1), page));
+  wait_cycles(200);
+
+  // the write wins over the hold counted in the same cycle
+  start = cycle;
+  register_write(counter_address(1, EVENT_HOLD), 32'hffff_ffff);
+  register_read(counter_address(1, EVENT_HOLD), data);
+  if (data == 0 || data > 32'(cycle - start)) begin
+    bench_fail($sformatf("hold counter written during a hold reads %0d, %0d cycles after the write was sent",
+                         data, cycle - start));
+  end
   wait_cycles(300);
   stops[1].hold_flushes = 1'b0;
   stops[1].release_held();
@@ -710,7 +901,7 @@ task automatic test_ring();
   if (first_status != RING_OK || first_data != ID_VALUE) begin
     bench_fail($sformatf("first of two back-to-back reads: status %0d data %h", first_status, first_data));
   end
-  if (second_status != RING_ERROR || ring_busy_responses == 0) begin
+  if (second_status != RING_ERROR || ring_busy_responses == 0 || !ring_own_slot.exists(second)) begin
     bench_fail("second of two back-to-back reads was not answered busy in its own slot");
   end
 

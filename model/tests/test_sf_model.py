@@ -7,6 +7,8 @@ from sf_model import (
     DECISION_BROADCAST, FLUSH_FROM_OWNER, FLUSH_FROM_ALL,
     REGISTER_ERROR_STATUS, REGISTER_ERROR_FIRST, REGISTER_ERROR_INJECT,
     REGISTER_ID, ID_VALUE, ERROR_BAD_COMPLETION, ERROR_PARITY,
+    ERROR_CREDIT_OVERFLOW, ERROR_RESERVED_OPCODE, REGISTER_COUNTER_BASE,
+    COUNTER_LOOKUP,
 )
 
 READ = OPCODE_READ
@@ -324,3 +326,81 @@ def test_reserved_opcode_is_logged():
     block = Block()
     assert block.request(2, 7, 1, 0x33, 0, 0).decision is None
     assert block.read(REGISTER_ERROR_FIRST)[0] == (1 << 31) | (2 << 5) | 3
+
+
+def test_second_line_before_first_completes():
+    block = Block()
+    page = 0x3456
+    reader = ask(block, 33, READ, page, port=1)
+    writer = ask(block, 1, WRITE, page, port=0, txn=1, line=1)
+    assert reader.decision.code == DECISION_SUPPRESS
+    assert writer.decision.code == DECISION_OWNER
+    assert writer.decision.owner == 33
+    assert writer.flush.code == FLUSH_FROM_OWNER
+    assert writer.flush.port == 0
+    finish(block, writer.decision)
+    assert block.ready_flushes() == []
+    finish(block, reader.decision)
+    assert block.ready_flushes() == [writer.flush]
+
+
+def test_full_table_flush_waits_for_a_completion():
+    depth = 24
+    block = Block(depth=depth)
+    page = make_page(6, 200, 0x1234)
+    finish(block, ask(block, 70, READ, page).decision)
+    fills = [ask(block, 1, READ, make_page(6, number, 0x40 + number), txn=number).decision
+             for number in range(depth - 1)]
+    assert all(flit is not None for flit in fills)
+    cause = ask(block, 1, READ, page, txn=100)
+    assert cause.decision.code == DECISION_OWNER
+    assert block.banks[6].waiting_flush is cause.flush
+    assert ask(block, 1, READ, make_page(6, 150, 0x99), txn=101).held
+    finish(block, fills[0])
+    assert block.banks[6].waiting_flush is None
+    assert ask(block, 1, READ, make_page(6, 150, 0x99), txn=101).held
+    finish(block, fills[1])
+    assert ask(block, 1, READ, make_page(6, 150, 0x99), txn=101).decision is not None
+    finish(block, *fills[2:])
+    assert block.ready_flushes() == []
+    finish(block, cause.decision)
+    assert block.ready_flushes() == [cause.flush]
+
+
+def test_inject_write_of_zero_and_high_bits():
+    block = Block()
+    block.write(REGISTER_ERROR_INJECT, 1 << 4)
+    block.write(REGISTER_ERROR_INJECT, 0)
+    assert block.read(REGISTER_ERROR_INJECT)[0] == 1 << 4
+    block.write(REGISTER_ERROR_INJECT, 0xFFFFFF00)
+    assert block.read(REGISTER_ERROR_INJECT)[0] == 1 << 4
+    ask(block, 1, READ, make_page(4, 3, 0x55))
+    assert block.read(REGISTER_ERROR_INJECT)[0] == 0
+
+
+def test_status_ignores_high_write_bits():
+    block = Block()
+    block.log_errors([(ERROR_PARITY, 2, 0, 0)])
+    block.write(REGISTER_ERROR_STATUS, 0xFFFFFF00)
+    assert block.read(REGISTER_ERROR_STATUS)[0] == 1 << ERROR_PARITY
+
+
+def test_reserved_opcode_into_full_fifo_is_both_errors():
+    block = Block()
+    assert not block.request_into_full_fifo(3, 11)
+    assert block.read(REGISTER_ERROR_STATUS)[0] == (1 << ERROR_CREDIT_OVERFLOW) | (1 << ERROR_RESERVED_OPCODE)
+    assert block.read(REGISTER_ERROR_FIRST)[0] == (1 << 31) | (3 << 5) | ERROR_CREDIT_OVERFLOW
+
+
+def test_same_cycle_write_and_update():
+    block = Block()
+    block.log_errors([(ERROR_RESERVED_OPCODE, 0, 1, 0)])
+    bad = (ERROR_BAD_COMPLETION, 6, 2, (6 << 6) | 62)
+    block.write_in_cycle(REGISTER_ERROR_FIRST, 0, errors=[bad])
+    assert block.read(REGISTER_ERROR_FIRST)[0] == (1 << 31) | (((6 << 6) | 62) << 7) | (2 << 5) | (6 << 2) | 2
+    block.write_in_cycle(REGISTER_ERROR_STATUS, 0xC, errors=[bad])
+    assert block.read(REGISTER_ERROR_STATUS)[0] == 1 << ERROR_BAD_COMPLETION
+    counter = REGISTER_COUNTER_BASE + 0x20 * 1 + 4 * COUNTER_LOOKUP
+    block.count_events([(1, COUNTER_LOOKUP)] * 5)
+    block.write_in_cycle(counter, 0xFFFFFFFF, events=[(1, COUNTER_LOOKUP)])
+    assert block.read(counter)[0] == 0
