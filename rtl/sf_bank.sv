@@ -1,7 +1,7 @@
 module sf_bank
   import sf_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 40
+  parameter int PENDING_DEPTH = 43
 ) (
   input  logic                          clk_mesh,
   input  logic                          rst_n,

@@ -103,7 +103,6 @@ package sf_pkg;
   localparam int EVENT_HOLD = 6;
   localparam int EVENT_PARITY = 7;
   localparam int EVENT_BAD_COMPLETION_LSB = 8;
-  localparam int EVENT_BAD_COMPLETION = EVENT_BAD_COMPLETION_LSB;
   localparam int EVENT_INJECTED = 12;
   localparam int EVENTS = 13;
   localparam int COMPLETION_EVENT_DELAY = 2;
