@@ -148,7 +148,7 @@ every entry for the page is older than the flush, and the causing request's
 own decision leaves first. Request and flush entries both take the lowest
 free entry.
 
-``PENDING_DEPTH`` is 40. The accepted range is 24 to 48, and the completion
+``PENDING_DEPTH`` is 43. The accepted range is 24 to 48, and the completion
 tag's 6-bit entry field covers it. An entry lives for the 60-cycle completion
 round trip, counted from the decision leaving the block to its completion
 arriving, plus about 6 cycles inside the block. A bank's share of 3.6
@@ -166,8 +166,19 @@ FIFOs and a 6-cycle credit loop gives these rates (estimates):
 40                 3.83
 =================  ==================
 
-The depth is therefore at least 40. It is fixed after the first synthesis,
-within 40 to 48, at the value that comes nearest 26,000 cells a partition.
+The depth is therefore at least 40. It was fixed after the first synthesis
+of the full RTL, within 40 to 48, at the value that comes nearest 26,000
+cells a partition. The partition's synthesized cell counts at the slow corner
+were these (macros included, before scan and placement):
+
+=================  ===========
+``PENDING_DEPTH``  cells
+=================  ===========
+40                 23,976
+43                 26,130
+44                 26,436
+45                 27,232
+=================  ===========
 
 Throughput
 ----------

@@ -21,3 +21,60 @@ sdc = ["constraints/sf_bank.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sf_bank.shift.sdc"]
+
+# partition port budgets, derived in the specification's "Port budgets"
+[[timing.port]]
+name = "req_credit"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "dec_credit"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -1,0 +1,70 @@
+BANK_THREADS := 6
+BANK_WORK := build/sf_bank
+BANK_RESULTS := $(BANK_WORK)/results/asap7/sf_bank/base
+BANK_REPORTS := $(BANK_WORK)/reports/asap7/sf_bank/base
+BANK_LOGS := $(BANK_WORK)/logs/asap7/sf_bank/base
+BANK_FLOW := OMP_NUM_THREADS=$(BANK_THREADS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/sf_bank/config.mk WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_THREADS)
+TECH_DIR := build/tech
+
+.PHONY: tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-check bank-image bank-early bank-ci bank-ci-checks
+
+# technology set-up
+tech: $(TECH_DIR)/dont_use.txt $(TECH_DIR)/layer_rc.tcl
+
+$(TECH_DIR)/dont_use.txt: flow/tech/cell_lists.py
+	python3 flow/tech/cell_lists.py --library-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(TECH_DIR)
+
+$(TECH_DIR)/layer_rc.tcl: flow/tech/layer_rc.py
+	python3 flow/tech/layer_rc.py --rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $@
+
+# synthesis
+bank-synth: tech
+	$(BANK_FLOW) synth
+	# The cap is held on the placed database (make check-slvt-bank), where repair cells count.
+	# Here the share is only reported, since synthesis picks among equal-area flavours freely.
+	python3 flow/tech/vt_share.py $(BANK_RESULTS)/1_2_yosys.v --max-slvt 100 --report $(BANK_REPORTS)/vt_share_synth.txt
+	awk '/design hierarchy/ { found = 1 } found && / sf_bank$$/ { print; exit }' $(BANK_REPORTS)/synth_stat.txt
+
+# floorplan, macros, pins, scan swap and power grid
+$(BANK_WORK)/floorplan/floorplan.mk: $(BANK_RESULTS)/1_synth.odb flow/sf_bank/floorplan.py
+	SYNTH_ODB=$(BANK_RESULTS)/1_synth.odb FLOORPLAN_DIR=$(BANK_WORK)/floorplan \
+	  openroad -python -exit flow/sf_bank/floorplan.py
+
+bank-floorplan: bank-synth
+	$(MAKE) --no-print-directory -f flow/bank.mk $(BANK_WORK)/floorplan/floorplan.mk
+	$(BANK_FLOW) floorplan
+
+# placement
+bank-place: bank-floorplan
+	$(BANK_FLOW) place
+
+bank-report: bank-place
+	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+bank-image: bank-place
+	BANK_ODB=$(BANK_RESULTS)/3_place.odb BANK_IMAGE=$(BANK_WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(BANK_THREADS) -exit flow/sf_bank/place_image.tcl > $(BANK_LOGS)/place_image.log 2>&1
+	test -s $(BANK_WORK)/place.png
+
+# abstract for the top, one session a corner
+bank-abstract: bank-place
+	mkdir -p $(BANK_WORK)/abstract
+	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/sf_bank.abstract.sdc
+	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
+	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
+
+# checks
+bank-check: bank-place
+	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+bank-ci-checks: bank-place
+	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CHECK_MODE=func
+	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CHECK_MODE=shift
+	python3 flow/sf_bank/log_check.py $(BANK_LOGS)/ci_checks_func.log $(BANK_LOGS)/ci_checks_shift.log
+
+bank-early: bank-place
+	signoff run signoff/sf_bank.toml --early $(BANK_RESULTS)/3_place.odb --out build/signoff/sf_bank.early
+
+bank-ci: bank-ci-checks bank-check bank-early

@@ -1,0 +1,64 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TECH_DIR ?= $(PROJECT_DIR)/build/tech
+export FLOORPLAN_DIR ?= $(abspath $(WORK_HOME))/floorplan
+
+export DESIGN_NAME = sf_bank
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sf_pkg.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/sf_bank*.sv)) \
+                        $(PROJECT_DIR)/rtl/sf_tag_ram.sv \
+                        $(PROJECT_DIR)/rtl/sf_lru_ram.sv \
+                        $(PROJECT_DIR)/rtl/sf_clock_gate.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/sf_bank.func.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# technology set-up
+ifeq ($(wildcard $(TECH_DIR)/dont_use.txt),)
+  $(error $(TECH_DIR)/dont_use.txt is missing: build the technology set-up first)
+endif
+# The platform assigns DONT_USE_CELLS after this file is read, so only override keeps the list.
+override export DONT_USE_CELLS = $(file < $(TECH_DIR)/dont_use.txt)
+export LAYER_PARASITICS_FILE = $(TECH_DIR)/layer_rc.tcl
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# place_report.tcl reads timing and congestion in place of the stage reports
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+# Every RAM is a macro behind a wrapper, so unpacked arrays are registers. The queues write
+# their slots on separate gated clocks, which Yosys cannot map as an inferred memory.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sf_bank/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_DIR)/flow/sf_bank/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/sf_bank/supply_connect.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
