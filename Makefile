@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 6
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci-install bench ci-bench-top ci-bench-bank mutants model model-test signoff clean
+.PHONY: all ci-install bench ci-bench-top ci-bench-bank mutants mutants-bank mutants-top model-test clean
 
 all: bank-place top-place
 
@@ -14,7 +14,6 @@ include $(wildcard flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/
 # tools the checks need beyond the machine's image
 ci-install:
 	python3 -c "import pytest" 2>/dev/null || python3 -m pip install --quiet pytest
-	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 
 # bench on the RTL, at both levels
 ci-bench-top:
@@ -25,8 +24,12 @@ ci-bench-bank:
 
 bench: ci-bench-top ci-bench-bank
 
-mutants:
+mutants: mutants-bank mutants-top
+
+mutants-bank:
 	signoff run signoff/sf_bank.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/sf_bank.mutants
+
+mutants-top:
 	signoff run signoff/sf_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/sf_top.mutants
 
 model-test:

@@ -1,0 +1,52 @@
+# Samphire-SF
+
+Samphire-SF is a page-classifying snoop filter for a 128-core server processor, built on the ASAP7 kit at 1.0 GHz. Each of the chip's eight copies of the block `sf_top` tracks the pages of one eighth of physical memory and answers every request from its four mesh stops with one decision: suppress the snoop, send it to the page's owner, or broadcast it. The block is built at two levels. The partition `sf_bank` holds one bank of 2,048 page entries in four 256x64 tag RAMs and a 64x64 LRU RAM, and is hardened once and placed eight times in `sf_top`, which holds the port FIFOs, page hash, crossbars and the register ring.
+
+![sf_bank placed](doc/images/sf_bank_place.png)
+
+The picture is the partition after placement (run bank-place-3 in `runs/runs.csv`), with the four tag RAMs in stacks on its west and east edges and the LRU RAM beside the east stack.
+
+## Status
+
+The design is not signed off. Both levels are written at full size and pass the bench, and the partition is placed at 1.0 GHz with positive slack at the slow corner. Clock trees, routing, GDS and a full `signoff run` at either level are still open.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition placed at +70.4 ps setup slack (ideal clock) | bank-place-3 |
+| throughput, working set that fits | at least 3.6 requests a cycle | 3.68 | bench workload at e9a3ed3 |
+| request to decision, uncontended | at most 8 cycles | 7 | bench latency at e9a3ed3 |
+| miss-heavy throughput | reported, no target | 1.582 | bench victims at e9a3ed3 |
+| partition utilization | 52% | 52.3% | bank-place-3 |
+| partition cells (plan) | about 26,000 | 26,130 after synthesis | runs/bank_synthesis_depth.rst |
+| top cells without partitions (plan) | about 16,000 | 32,934 in a trial synthesis | runs/bench_throughput.rst |
+| SLVT share of cells | at most 35% | 33.3% of the placed partition's cells | bank-place-3 |
+| clock insertion, skew | at most 595 ps, 100 ps | not yet built | |
+| hold buffers | under 8% of cell area | not yet built | |
+| static IR drop | 3% a rail | not yet measured | |
+| RC correlation, stage margins | within 10%, margins held | not yet measured | |
+
+The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something.
+
+## Open items
+
+- Clock trees, scan stitching, routing, GDS and sign-off at both levels.
+- The top's own cell count is about twice the plan's estimate. The specification's "Sizes" gives the figures.
+- One mutant short of the bar at the top level (`signoff/pending`).
+- RC fitting, stage margins, IR drop, hand-off views and flat timing.
+
+## Using it
+
+The project needs these tools, all on the machine's image: the `signoff` command (the project's sign-off, never edited or wrapped), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest. `make model` also needs rumur (Debian package). Make `build/` a link to a cache folder if results should survive a fresh checkout.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: lock, bench and mutants at both levels, model tests, the four-state reset check, the partition through placement with its checks, and `signoff run --early` on both levels |
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make model` | the two Murphi protocol models (outside CI, about two minutes) |
+| `make bank-place`, `make bank-abstract` | the partition through placement, and its abstract for the top |
+| `make top-place` | the top through placement, on the partition's abstract |
+| `make own-checks` | the project's own target checks |
+
+## Documents
+
+The specification is in `doc/`: the plan with floorplan and clocking (Samphire-SF specification), the interface (Samphire-SF interface), the integration notes, the protocol models and the design review.
