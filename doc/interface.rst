@@ -409,7 +409,10 @@ Latency is counted from the cycle in which a request is on ``reqN_data``
 with ``reqN_valid`` to the cycle in which its decision is on ``snpN_data``
 with ``snpN_valid``. A request that finds the block idle is seen on the
 snoop port 7 cycles after it is seen on the request port, and never more than 8 cycles when no other
-request competes for its bank or snoop port. A stream of requests with
+request competes for its bank or snoop port. Each port FIFO issues from its
+four oldest requests and never passes an older request for the same bank, so
+a request queued behind at most three requests for a held bank is still
+decided within 8 cycles when its own bank and snoop port are free. A stream of requests with
 uniformly hashed pages from a working set that fits the filter, after the
 first touches, with completions returned 60 cycles after each decision
 leaves, is taken at 3.6 requests a cycle or more. A stream of first touches
@@ -422,7 +425,8 @@ Ports of sf_bank
 ``sf_bank`` is one bank. Its ports are clocked by ``clk_mesh``. Its
 parameter ``PENDING_DEPTH`` sets the pending-table entries of each bank,
 within the accepted range of 24 to 48, and the completion tag's entry field
-addresses it.
+addresses them as 0 to ``PENDING_DEPTH`` - 1. A bank stops admitting
+requests only when every entry is in use.
 
 ================  ===  =====  ===================================================
 port              dir  width  function

@@ -312,6 +312,7 @@ task automatic test_states();
     bench_fail($sformatf("bank 6 took %0d requests with completions held, outside the specification's depth range of 24 to %0d",
                          filled, MAX_PENDING_DEPTH));
   end
+  check_entries_packed(6, "full table");
   if (stuck && filled >= 24) begin
     void'(stops[0].release_one(fill_tags[0]));
     wait_decision(0, stuck_txn, fill);
@@ -349,6 +350,148 @@ task automatic test_states();
   stops[0].hold_decisions = 1'b0;
   stops[0].release_held();
   wait_quiet(3000, "full table");
+
+  full_table_flush(2, 77, 41, 15);
+  full_table_flush(0, 140, 38, 15);
+endtask
+
+// A bank stops admitting only when every entry is in use, and its entries are numbered from zero.
+function automatic void check_entries_packed(int bank, string what);
+  int in_use;
+  int highest;
+  in_use = 0;
+  highest = -1;
+  for (int e = 0; e < ENTRY_NUMBERS; e++) begin
+    if (scoreboard.live[bank][e]) begin
+      in_use++;
+      highest = e;
+    end
+  end
+  if (highest != in_use - 1) begin
+    bench_fail($sformatf("%s: bank %0d stopped admitting with %0d entries in use, the highest being %0d",
+                         what, bank, in_use, highest));
+  end
+endfunction
+
+// The table is filled with held requests of other sets, then a read by another core
+// creates a flush in flush_entry while the owner's own read to the page, in
+// earlier_entry, is still open. The flush must wait for that read alone.
+task automatic full_table_flush(int bank, int set_number, int flush_entry, int earlier_entry);
+  string what;
+  seen_t seen;
+  seen_t flush;
+  logic [32:0] page;
+  logic [6:0] owner;
+  logic [6:0] filler;
+  logic [6:0] reader;
+  logic [8:0] tags [int];
+  logic [8:0] earlier_tag;
+  logic [8:0] tag;
+  logic [9:0] txn;
+  logic [9:0] stuck_txn;
+  logic [9:0] behind_txn;
+  bit stuck;
+  int filled;
+  int from;
+
+  what = $sformatf("full table in bank %0d", bank);
+  owner = port_core(2, 6);
+  filler = port_core(0, 6);
+  reader = port_core(1, 6);
+
+  // a high tag bit is set so that the flush match compares a one there
+  page = make_page(bank[2:0], set_number[7:0], 22'(random_word()) | 22'h10_0000);
+  expect_decision(2, OPCODE_READ, owner, page, DECISION_SUPPRESS, 0, what, seen);
+  wait_quiet(500, what);
+
+  // fill with completions held
+  stops[0].hold_decisions = 1'b1;
+  stuck = 1'b0;
+  filled = 0;
+  earlier_tag = '1;
+  for (int i = 0; i < ENTRY_NUMBERS && !stuck; i++) begin
+    if (i == earlier_entry) begin
+      txn = issue(0, OPCODE_READ, owner, page);
+    end
+    else begin
+      txn = issue(0, OPCODE_READ, filler, page_in(bank, (set_number + 1 + i) % SETS));
+    end
+    for (int w = 0; w < 40 && !scoreboard.decided.exists({20'd0, 2'd0, txn}); w++) begin
+      wait_cycles(1);
+    end
+    if (scoreboard.decided.exists({20'd0, 2'd0, txn})) begin
+      tag = scoreboard.decided[{20'd0, 2'd0, txn}].flit[SNP_CMP_TAG_LSB +: CMP_TAG_WIDTH];
+      tags[int'(tag[5:0])] = tag;
+      if (i == earlier_entry) begin
+        earlier_tag = tag;
+      end
+      filled++;
+    end
+    else begin
+      stuck = 1'b1;
+      stuck_txn = txn;
+    end
+  end
+  $display("%s: stopped admitting after %0d requests, the owner's read in entry %0d", what, filled, earlier_tag[5:0]);
+  if (!stuck || filled < 24 || filled > MAX_PENDING_DEPTH || earlier_tag == '1) begin
+    bench_fail($sformatf("%s: took %0d requests with completions held, outside the specification's depth range",
+                         what, filled));
+    stops[0].hold_decisions = 1'b0;
+    stops[0].release_held();
+    wait_quiet(3000, what);
+    return;
+  end
+  check_entries_packed(bank, what);
+  if (flush_entry >= filled) begin
+    flush_entry = filled - 1;
+  end
+
+  // room for the stuck request, then for the read and its flush
+  void'(stops[0].release_one(tags[0]));
+  wait_decision(0, stuck_txn, seen);
+  void'(stops[0].release_one(tags[1]));
+  void'(stops[0].release_one(tags[flush_entry]));
+  wait_cycles(30);
+
+  stops[1].hold_decisions = 1'b1;
+  stops[1].hold_flushes = 1'b1;
+  from = scoreboard.flushes_sent.size();
+  txn = issue(1, OPCODE_READ, reader, page);
+  wait_decision(1, txn, seen);
+  if (seen.flit[SNP_CODE_LSB +: 2] != DECISION_OWNER || seen.flit[SNP_OWNER_LSB +: CORE_WIDTH] != owner) begin
+    bench_fail($sformatf("%s: the read of the Private page was not sent to its owner", what));
+  end
+  wait_cycles(60);
+  if (flush_index(page, from) >= 0) begin
+    bench_fail($sformatf("%s: flush left before the causing read's completion", what));
+  end
+  stops[1].hold_decisions = 1'b0;
+  stops[1].release_held();
+  wait_cycles(60);
+  if (flush_index(page, from) >= 0) begin
+    bench_fail($sformatf("%s: flush left before the completion of the owner's earlier read of the page", what));
+  end
+
+  // every other entry holds a request of another set, which the flush does not wait for
+  void'(stops[0].release_one(earlier_tag));
+  wait_flush(page, from, flush);
+  $display("%s: the flush took entry %0d", what, flush.flit[SNP_CMP_TAG_LSB +: 6]);
+
+  // a request to the page waits for the flush's completion, with an entry free for it
+  void'(stops[0].release_one(tags[2]));
+  wait_cycles(30);
+  behind_txn = issue(3, OPCODE_READ, port_core(3, 6), page);
+  wait_cycles(60);
+  if (scoreboard.decided.exists({20'd0, 2'd3, behind_txn})) begin
+    bench_fail($sformatf("%s: a request to the page left before the flush's completion", what));
+  end
+  stops[1].hold_flushes = 1'b0;
+  stops[1].release_held();
+  wait_decision(3, behind_txn, seen);
+
+  stops[0].hold_decisions = 1'b0;
+  stops[0].release_held();
+  wait_quiet(3000, what);
 endtask
 
 task automatic test_victims();
@@ -514,6 +657,38 @@ task automatic hold_bank_on_flush(int bank, logic [32:0] page, output seen_t flu
   wait_flush(page, from, flush);
 endtask
 
+// With one to three requests of a held bank waiting in port 0's FIFO, a request
+// to an idle bank behind them still meets the uncontended latency limit.
+task automatic pass_held_requests(int bank, logic [32:0] page);
+  seen_t seen;
+  int waiting;
+  int tries;
+  logic [32:0] other;
+
+  void'(issue(0, OPCODE_READ, port_core(0, 5), page));
+  for (int k = 1; k <= 3; k++) begin
+    tries = 0;
+    waiting = PORT_FIFO_DEPTH - stops[0].credits;
+    while (waiting < k && tries < 12) begin
+      void'(issue(0, OPCODE_READ, port_core(0, 5), page_in(bank, random_below(SETS))));
+      wait_cycles(30);
+      waiting = PORT_FIFO_DEPTH - stops[0].credits;
+      tries++;
+    end
+    if (waiting != k) begin
+      bench_fail($sformatf("held bank %0d: %0d requests wait in port 0's FIFO, expected %0d", bank, waiting, k));
+    end
+    other = page_in((bank + 3) % BANKS, random_below(SETS));
+    scoreboard.latency_max = 0;
+    expect_decision(0, OPCODE_READ, port_core(0, 6), other, DECISION_SUPPRESS, 0, "request behind a held bank", seen);
+    if (scoreboard.latency_max > 8) begin
+      bench_fail($sformatf("request behind %0d held requests in port 0's FIFO took %0d cycles, the specification's limit is 8",
+                           k, scoreboard.latency_max));
+    end
+    wait_cycles(30);
+  end
+endtask
+
 task automatic test_credits();
   seen_t flush;
   logic [32:0] page;
@@ -535,6 +710,7 @@ task automatic test_credits();
   // a bank held on a flush while every port saturates it
   page = page_in(2, 9);
   hold_bank_on_flush(2, page, flush);
+  pass_held_requests(2, page);
   saturate_held_bank(2, page, 24);
   stalled = 0;
   for (int i = 0; i < 400 && stalled < 100; i++) begin
