@@ -54,6 +54,7 @@ bank-abstract: bank-place
 	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/sf_bank.abstract.sdc
 	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
 	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
+	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
 
 # checks
 bank-check: bank-place

@@ -21,3 +21,14 @@ sdc = ["constraints/sf_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sf_top.shift.sdc"]
+
+[[macro]]
+name = "sf_bank"
+lef = "build/sf_bank/abstract/sf_bank.lef"
+lib = { slow = "build/sf_bank/abstract/sf_bank_slow.lib", typical = "build/sf_bank/abstract/sf_bank_typical.lib", fast = "build/sf_bank/abstract/sf_bank_fast.lib" }
+
+# scan ports carry no data in the functional mode
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,76 @@
+source $::env(FLOORPLAN_DIR)/geometry.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails in the spine and channels, straps over everything
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# V8 arrays at the default pitch break the deck's cut spacing
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions join the M7 straps from their M6 supply pins
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells sf_bank \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+
+# pdngen packs V6 cuts 34 nm apart and the deck wants 45 nm
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# pdngen rebuilds its grids on every new supply pin until its definitions are cleared
+pdngen -reset
+
+# bump pads on the M9 straps
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set m9 [[ord::get_db_tech] findLayer M9]
+set half [expr {$::floorplan::bump_pad / 2 * $units}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set term [$block findBTerm $net_name]
+  if {$term eq "NULL"} {
+    set term [odb::dbBTerm_create $net $net_name]
+  }
+  $term setIoType INOUT
+  $term setSigType [$net getSigType]
+  $term setSpecial
+
+  set pads 0
+  foreach bump $::floorplan::bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net_name} continue
+    set pad_left [expr {round($x * $units - $half)}]
+    set pad_bottom [expr {round($y * $units - $half)}]
+    set pad_right [expr {round($x * $units + $half)}]
+    set pad_top [expr {round($y * $units + $half)}]
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m9} continue
+        set left [expr {max([$shape xMin], $pad_left)}]
+        set bottom [expr {max([$shape yMin], $pad_bottom)}]
+        set right [expr {min([$shape xMax], $pad_right)}]
+        set top [expr {min([$shape yMax], $pad_top)}]
+        if {$left >= $right || $bottom >= $top} continue
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $m9 $left $bottom $right $top
+        $pin setPlacementStatus FIRM
+        incr pads
+      }
+    }
+  }
+  if {$pads == 0} {
+    utl::error FLW 920 "no M9 strap of $net_name lies under a bump"
+  }
+  utl::info FLW 921 "$net_name fed by $pads bump pins"
+}

@@ -1,0 +1,38 @@
+TOP_WORK = $(CURDIR)/build/sf_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/sf_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/sf_top/base
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/sf_top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=4 OMP_NUM_THREADS=4
+
+.PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean
+
+# the top reads the placed partition's abstract
+top-synth: bank-abstract
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	# The cap is held on the placed database (make check-slvt-top); here the share is only reported.
+	python3 flow/tech/vt_share.py $(TOP_RESULTS)/1_synth.v --max-slvt 100
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-place-report: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/place_report.tcl RUN_LOG_NAME_STEM=3_report
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/sf_top/place_picture.tcl \
+		RUN_LOG_NAME_STEM=3_picture \
+		OPENROAD_CMD="openroad -gui -exit -no_init -threads 4"
+
+top-check-floorplan: top-place
+	openroad -python -exit flow/sf_top/check_floorplan.py $(TOP_RESULTS)/3_place.odb flow/sf_top/config.mk
+
+top-early: top-place
+	signoff run -j 4 signoff/sf_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/sf_top.early
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/floorplan
