@@ -83,7 +83,8 @@
   "model": "model/sf_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "sf_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -2,3 +2,4 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,design
 bank-place-1,uncommitted early RTL,sf_bank,place,-26.8,-1483.7,,,,6801,bank_placement.rst
 bank-place-2,uncommitted RTL at depth 40,sf_bank,place,+61.5,0,-2.1,0,,6848,bank_placement.rst
 bank-place-3,0250cc2,sf_bank,place,+70.4,0,-2.8,0,,7185,bank_placement.rst
+top-place-1,6c8a74c,sf_top,place,-70.6,-3328,,0 (map),,116282,top_placement.rst
