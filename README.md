@@ -35,7 +35,7 @@ The figures come from the commits and runs named in the last column. `runs/runs.
 - Clock trees, scan stitching, routing, GDS and sign-off at both levels.
 - The top's own cell count is nearly three times the plan's estimate.
 - RC fitting, stage margins, IR drop, hand-off views and flat timing.
-- Mutants: 28 of 30 caught at the top and 29 of 30 at the partition. The survivors that remain change nothing that the ports or registers show within a bench run, as the bench's comments and the run log give.
+- Mutants: 28 of 30 caught at the top and 29 of 30 at the partition (`runs/mutants.rst`). One survivor, a pending-table wait bit in a one-cycle window, has no directed test yet.
 
 ## Using it
 
