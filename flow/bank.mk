@@ -7,7 +7,8 @@ BANK_FLOW := OMP_NUM_THREADS=$(BANK_THREADS) $(MAKE) --no-print-directory -f $(F
   DESIGN_CONFIG=flow/sf_bank/config.mk WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_THREADS)
 TECH_DIR := build/tech
 
-.PHONY: tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-check bank-image bank-early bank-ci bank-ci-checks
+.PHONY: tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-check bank-image bank-early bank-ci bank-ci-checks \
+  bank-cts bank-route bank-finish bank-stages bank-signoff
 
 # technology set-up
 tech: $(TECH_DIR)/dont_use.txt $(TECH_DIR)/layer_rc.tcl
@@ -42,6 +43,32 @@ bank-place: bank-floorplan
 
 bank-report: bank-place
 	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# clock tree, routing and the final database with its GDS
+bank-cts: bank-place
+	$(BANK_FLOW) cts
+
+bank-route: bank-cts
+	$(BANK_FLOW) route
+
+bank-finish: bank-route
+	$(BANK_FLOW) finish
+
+# slack, insertion and skew at each stage, the final one from its extracted parasitics
+BANK_STAGE_REPORT = $(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/stage_report.tcl
+
+bank-stages: bank-finish
+	$(BANK_STAGE_REPORT) RUN_LOG_NAME_STEM=stage_place REPORT_STAGE=place REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc
+	$(BANK_STAGE_REPORT) RUN_LOG_NAME_STEM=stage_cts REPORT_STAGE=cts REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc
+	$(BANK_STAGE_REPORT) RUN_LOG_NAME_STEM=stage_route REPORT_STAGE=route REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc
+	$(BANK_STAGE_REPORT) RUN_LOG_NAME_STEM=stage_final REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc
+
+# sign-off reads the synthesised netlist under this name
+$(BANK_RESULTS)/1_synth.v: $(BANK_RESULTS)/1_2_yosys.v
+	cp $< $@
+
+bank-signoff: bank-finish $(BANK_RESULTS)/1_synth.v
+	signoff run signoff/sf_bank.toml -j $(BANK_THREADS) --out build/signoff/sf_bank.full
 
 bank-image: bank-place
 	BANK_ODB=$(BANK_RESULTS)/3_place.odb BANK_IMAGE=$(BANK_WORK)/place.png QT_QPA_PLATFORM=offscreen \

@@ -64,3 +64,29 @@ export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/sf_bank/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# scan chains, stitched by location once the cells are placed
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_ORDER_BAND = 2.7
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/sf_bank/ram_clock_detach.tcl
+# Without -apply_ndr none, repair_timing after the tree can stop with ODB-0445.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/sf_bank/clock_repair.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/sf_bank.func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/sf_bank.shift.sdc
+export BANK_SETUP_MARGIN = 10
+export BANK_HOLD_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/sf_bank/scan_enable_buffer.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/sf_bank/decap.tcl
+BANK_FLAVOURS = L R SL
+export BANK_DECAP_CELLS = $(foreach vt,$(BANK_FLAVOURS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))
+# The platform appends every flavour's decaps to its own list, so only override keeps them out of
+# the fill step. Each flavour needs its own fillers, since a gap takes the implant of its neighbours.
+override export FILL_CELLS = $(foreach vt,$(BANK_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
