@@ -8,7 +8,7 @@ The picture is the top after placement (run top-place-1 in `runs/runs.csv`), wit
 
 ## Status
 
-The design is not signed off. Both levels are written at full size and pass the bench with mutants. The partition is placed at 1.0 GHz with positive slack at the slow corner, and the top is placed 70.6 ps short, 20.6 ps outside the 5% allowed at placement. Clock trees, routing, GDS and a full `signoff run` at either level are still open.
+The design is not signed off. Both levels are written at full size and pass the bench with mutants. The partition is placed at 1.0 GHz with positive slack at the slow corner and has been taken through scan stitching, its clock tree and routing to GDS, where sign-off timing misses by 42 ps of setup and 33 ps of hold. The top is placed 70.6 ps short, 20.6 ps outside the 5% allowed at placement. A full `signoff run` at either level is still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,9 +21,10 @@ The design is not signed off. Both levels are written at full size and pass the 
 | partition cells (plan) | about 26,000 | 26,130 after synthesis | runs/bank_synthesis_depth.rst |
 | top cells without partitions (plan) | about 16,000 | 46,780 after synthesis | top-place-1 |
 | die outline | 2:1 rectangle, channels at most 12 um | 556.0 x 278.1 um, channels 11.66 um | top-place-1 |
-| SLVT share of cells | at most 35% | 33.3% of the placed partition's cells | bank-place-3 |
-| clock insertion, skew | at most 595 ps, 100 ps | not yet built | |
-| hold buffers | under 8% of cell area | not yet built | |
+| SLVT share of cells | at most 35% | 28.8% of the routed partition's cells | bank-final-1 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: 219 to 358 ps, skew 139 ps | bank-cts-1 |
+| hold buffers | under 8% of cell area | 6.0% of the routed partition | bank-final-1 |
+| partition sign-off timing | no negative slack | setup -42.0 ps, hold -33.3 ps, 2 router DRC markers | bank-final-1 |
 | static IR drop | 3% a rail | not yet measured | |
 | RC correlation, stage margins | within 10%, margins held | not yet measured | |
 
@@ -32,7 +33,9 @@ The figures come from the commits and runs named in the last column. `runs/runs.
 ## Open items
 
 - The top's placed timing: the snoop credit overflow flag and the request crossbar into the corner partitions (`runs/top_placement.rst`).
-- Clock trees, scan stitching, routing, GDS and sign-off at both levels.
+- The partition's clock insertion (over its 200 ps budget), its sign-off setup and hold, clock and data slew, and two M4 spacing markers at the tag RAM pins (`runs/bank_route.rst`).
+- The proof of the scan-port exceptions in the functional constraints.
+- The top's clock tree, scan stitching and routing, and a full `signoff run` at both levels.
 - The top's own cell count is nearly three times the plan's estimate.
 - RC fitting, stage margins, IR drop, hand-off views and flat timing.
 - Mutants: 28 of 30 caught at the top and 29 of 30 at the partition (`runs/mutants.rst`). One survivor, a pending-table wait bit in a one-cycle window, has no directed test yet.
