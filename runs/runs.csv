@@ -3,7 +3,7 @@ bank-place-1,uncommitted early RTL,sf_bank,place,-26.8,-1483.7,,,,6801,bank_plac
 bank-place-2,uncommitted RTL at depth 40,sf_bank,place,+61.5,0,-2.1,0,,6848,bank_placement.rst
 bank-place-3,0250cc2,sf_bank,place,+70.4,0,-2.8,0,,7185,bank_placement.rst
 top-place-1,6c8a74c,sf_top,place,-70.6,-3328,,0 (map),,116282,top_placement.rst
-bank-place-4,this commit (scan stitched),sf_bank,place,+50.1,0,-2.3,0,,,bank_route.rst
-bank-cts-1,this commit,sf_bank,cts,+5.2,0,+10.0,,,,bank_route.rst
-bank-grt-1,this commit,sf_bank,global route,+0.0,0,+0.8,0,,,bank_route.rst
-bank-final-1,this commit,sf_bank,signoff timing,-42.0,-987.1,-33.3,0,2,,bank_route.rst
+bank-place-4,3b7bbe3 (scan stitched),sf_bank,place,+50.1,0,-2.3,0,,,bank_route.rst
+bank-cts-1,3b7bbe3,sf_bank,cts,+5.2,0,+10.0,,,,bank_route.rst
+bank-grt-1,3b7bbe3,sf_bank,global route,+0.0,0,+0.8,0,,,bank_route.rst
+bank-final-1,3b7bbe3,sf_bank,signoff timing,-42.0,-987.1,-33.3,0,2,,bank_route.rst
