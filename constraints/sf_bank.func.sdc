@@ -47,16 +47,9 @@ set_output_delay {*}$outside -max 500 [get_ports {evt_pulse[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {evt_pulse[*]}]
 
 # scan chains
-set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
+# The flop's SI arc has a default with no condition, so scan_en held low still times scan_in into each
+# chain's first flop. The links between partitions are given a functional budget, so no exception is needed.
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# The flop's SI setup arc has a default with no condition, so holding scan_en low still times
-# scan_in into the chain's first flop. The scan ports move only while shifting, at a tenth of this
-# rate, so here they get the shift mode's 5 ns budget and one cycle more, and keep their hold checks.
-set_multicycle_path -setup 6 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold 5 -from [get_ports {scan_in[*]}]
-set_multicycle_path -setup 6 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 5 -to [get_ports {scan_out[*]}]
-

@@ -59,11 +59,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mesh] -to $mesh_t
 set_false_path -hold -from [get_clocks clk_mesh] -to $mesh_to_ring
 
 # scan chains
-# The flop's SI setup arc has a default with no condition, so holding scan_en low still times
-# scan_in into each chain's first flop. In this mode no scan port carries data, so neither is timed.
-set_input_delay {*}$mesh -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$mesh -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$mesh -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$mesh -min 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The flop's SI arc has a default with no condition, so scan_en held low still times scan_in into each
+# chain's first flop. The scan ports take their domain's port budgets here, so no exception is needed.
+set mesh_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set mesh_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$mesh -max 450 $mesh_scan_inputs
+set_input_delay {*}$mesh -min 0 $mesh_scan_inputs
+set_output_delay {*}$mesh -max 400 $mesh_scan_outputs
+set_output_delay {*}$mesh -min 0 $mesh_scan_outputs
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]

@@ -116,6 +116,7 @@ module sf_bank
     .scan_enable(scan_en),
     .lookup_tag(request_tag),
     .lookup_set(request_set),
+    .request_valid(request_valid),
     .admit(admit),
     .flush_create(flush_create),
     .flush_record(result_flush_record),

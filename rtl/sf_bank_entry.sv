@@ -11,6 +11,7 @@ module sf_bank_entry
   input  logic [SET_BITS-1:0]      lookup_set,
   input  logic                     allocate,
   input  logic                     allocate_flush,
+  input  logic                     write,
   input  logic                     load_wait,
   input  logic [RECORD_WIDTH-1:0]  write_record,
   input  logic [PENDING_DEPTH-1:0] write_wait,
@@ -35,12 +36,14 @@ module sf_bank_entry
   logic                     sent;
   logic [PENDING_DEPTH-1:0] waiting;
 
-  // record storage
+  // The record is written whenever this entry is next in line and B1 or B4
+  // offers an item, held or not, so the match and hold stay off the clock
+  // gate's enable. A record matters only while the entry is valid.
   logic record_clock;
 
   sf_clock_gate u_gate (
     .clock(clock),
-    .enable(allocate),
+    .enable(write),
     .test_enable(scan_enable),
     .gated_clock(record_clock)
   );

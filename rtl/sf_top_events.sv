@@ -52,7 +52,7 @@ module sf_top_events
       inject_out <= '0;
     end else begin
       events_captured <= bank_events;
-      overflow_captured <= fifo_overflow | snoop_overflow;
+      overflow_captured <= fifo_overflow;
       reserved_captured <= reserved;
       inject_out <= inject_in;
     end
@@ -108,7 +108,7 @@ module sf_top_events
       counted <= counted_next;
       parity_error <= parity_next;
       bad_completion <= |bad_lane;
-      credit_overflow <= overflow_captured;
+      credit_overflow <= overflow_captured | snoop_overflow;
       reserved_opcode <= reserved_captured;
       injected <= injected_next;
     end

@@ -46,10 +46,12 @@ module sf_top_request_crossbar
 
     assign bank_valid[b] = |issued[b];
 
-    assign bank_data[b] = ({2'd0, accepted_fields[0]} & {BANK_REQ_WIDTH{issued[b][0]}})
-                        | ({2'd1, accepted_fields[1]} & {BANK_REQ_WIDTH{issued[b][1]}})
-                        | ({2'd2, accepted_fields[2]} & {BANK_REQ_WIDTH{issued[b][2]}})
-                        | ({2'd3, accepted_fields[3]} & {BANK_REQ_WIDTH{issued[b][3]}});
+    // The data is steered by the one-hot grant alone. A granted port that takes an older entry for
+    // another bank leaves bank_valid low, and the bank then ignores the data.
+    assign bank_data[b] = ({2'd0, accepted_fields[0]} & {BANK_REQ_WIDTH{grant[b][0]}})
+                        | ({2'd1, accepted_fields[1]} & {BANK_REQ_WIDTH{grant[b][1]}})
+                        | ({2'd2, accepted_fields[2]} & {BANK_REQ_WIDTH{grant[b][2]}})
+                        | ({2'd3, accepted_fields[3]} & {BANK_REQ_WIDTH{grant[b][3]}});
   end
 
 endmodule

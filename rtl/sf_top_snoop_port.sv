@@ -103,15 +103,28 @@ module sf_top_snoop_port
   end
 
   // snoop credits, counted only once the port has issued its first request credit
-  assign overflow = credit_captured && (credits == 4'(SNOOP_CREDIT_MAX)) && !sent;
+  // The count at its limit and the credit pulse are judged here, and the send of the same cycle a
+  // cycle later from snoop_valid, so the overflow flag never waits for the arbitration. The count
+  // takes the send only as the select of two sums that are ready early.
+  logic       at_limit;
+  logic       limit_reached;
+  logic [3:0] credits_kept;
+  logic [3:0] credits_spent;
+
+  assign at_limit = credit_captured && (credits == 4'(SNOOP_CREDIT_MAX));
+  assign credits_kept = credits + 4'(credit_captured && !at_limit);
+  assign credits_spent = credits - 4'(!credit_captured);
+  assign overflow = limit_reached && !snoop_valid;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       credit_captured <= 1'b0;
       credits <= '0;
+      limit_reached <= 1'b0;
     end else begin
       credit_captured <= credit_in && enabled;
-      credits <= credits + 4'(credit_captured && !overflow) - 4'(sent);
+      credits <= sent ? credits_spent : credits_kept;
+      limit_reached <= at_limit;
     end
   end
 

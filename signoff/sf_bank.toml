@@ -1,10 +1,14 @@
 include = "signoff/sf_bank.limits.toml"
 design = "designs/sf_bank.json"
 
+# the final database is the ECO's, and the base variant's only for the sign-off timing that feeds it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/sf_bank/results/asap7/sf_bank/base/1_synth.v"
-odb = "build/sf_bank/results/asap7/sf_bank/base/6_final.odb"
-gds = "build/sf_bank/results/asap7/sf_bank/base/6_final.gds"
+odb = "build/sf_bank/results/asap7/sf_bank/$variant/6_final.odb"
+gds = "build/sf_bank/results/asap7/sf_bank/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -65,8 +69,9 @@ input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "*"

@@ -25,10 +25,12 @@ sdc = ["constraints/sf_top.shift.sdc"]
 [[macro]]
 name = "sf_bank"
 lef = "build/sf_bank/abstract/sf_bank.lef"
+gds = "build/sf_bank/results/asap7/sf_bank/eco/6_final.gds"
 lib = { slow = "build/sf_bank/abstract/sf_bank_slow.lib", typical = "build/sf_bank/abstract/sf_bank_typical.lib", fast = "build/sf_bank/abstract/sf_bank_fast.lib" }
 
-# scan ports carry no data in the functional mode
+# scan ports take the mesh ports' budgets in the functional mode
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
