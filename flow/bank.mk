@@ -7,7 +7,7 @@ BANK_FLOW := OMP_NUM_THREADS=$(BANK_THREADS) $(MAKE) --no-print-directory -f $(F
   DESIGN_CONFIG=flow/sf_bank/config.mk WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_THREADS)
 TECH_DIR := build/tech
 
-.PHONY: tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-check bank-image bank-early bank-ci bank-ci-checks \
+.PHONY: bank-base-timing bank-eco tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-check bank-image bank-early bank-ci bank-ci-checks \
   bank-cts bank-route bank-finish bank-stages bank-signoff
 
 # technology set-up
@@ -63,11 +63,26 @@ bank-stages: bank-finish
 	$(BANK_STAGE_REPORT) RUN_LOG_NAME_STEM=stage_route REPORT_STAGE=route REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc
 	$(BANK_STAGE_REPORT) RUN_LOG_NAME_STEM=stage_final REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc
 
+# last repairs on the routed database from sign-off's own extraction, written as the variant eco
+BANK_ECO_SPEF = build/signoff/sf_bank.base_timing/parasitics
+BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
+
+bank-base-timing: bank-finish $(BANK_RESULTS)/1_synth.v
+	-signoff run signoff/sf_bank.toml -D variant=base --only timing -j $(BANK_THREADS) --out build/signoff/sf_bank.base_timing
+	test -s $(BANK_ECO_SPEF)/SS.spef
+
+bank-eco: bank-base-timing
+	mkdir -p $(BANK_WORK)/results/asap7/sf_bank/eco
+	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SPEF_DIR=$(abspath $(BANK_ECO_SPEF)) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+	$(BANK_ECO_FLOW) do-finish
+	$(BANK_ECO_FLOW) do-gds
+
 # sign-off reads the synthesised netlist under this name
 $(BANK_RESULTS)/1_synth.v: $(BANK_RESULTS)/1_2_yosys.v
 	cp $< $@
 
-bank-signoff: bank-finish $(BANK_RESULTS)/1_synth.v
+bank-signoff: bank-eco
 	signoff run signoff/sf_bank.toml -j $(BANK_THREADS) --out build/signoff/sf_bank.full
 
 bank-image: bank-place
@@ -75,13 +90,18 @@ bank-image: bank-place
 	  openroad -no_init -threads $(BANK_THREADS) -exit flow/sf_bank/place_image.tcl > $(BANK_LOGS)/place_image.log 2>&1
 	test -s $(BANK_WORK)/place.png
 
-# abstract for the top, one session a corner
-bank-abstract: bank-place
+# abstract for the top, one session a corner, from the routed partition unless CI asks for the placed one
+BANK_ABSTRACT_STAGE ?= final
+BANK_ABSTRACT_ODB = $(if $(filter place,$(BANK_ABSTRACT_STAGE)),3_place.odb,6_final.odb)
+BANK_ABSTRACT_RUN = $(BANK_FLOW) $(if $(filter place,$(BANK_ABSTRACT_STAGE)),,FLOW_VARIANT=eco) run RUN_SCRIPT=flow/sf_bank/abstract.tcl ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract \
+  ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) ABSTRACT_ODB=$(BANK_ABSTRACT_ODB)
+
+bank-abstract: $(if $(filter place,$(BANK_ABSTRACT_STAGE)),bank-place,bank-eco)
 	mkdir -p $(BANK_WORK)/abstract
 	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/sf_bank.abstract.sdc
-	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
-	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
-	$(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract
+	$(BANK_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(BANK_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(BANK_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
 
 # checks
 bank-check: bank-place

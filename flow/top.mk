@@ -1,12 +1,14 @@
 TOP_WORK = $(CURDIR)/build/sf_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sf_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sf_top/base
+TOP_THREADS ?= 4
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/sf_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
-	NUM_CORES=4 OMP_NUM_THREADS=4
+	NUM_CORES=$(TOP_THREADS) OMP_NUM_THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
+  top-cts top-route top-finish top-signoff
 
 # the top reads the placed partition's abstract
 top-synth: bank-abstract
@@ -30,6 +32,19 @@ top-place-report: top-place
 
 top-check-floorplan: top-place
 	openroad -python -exit flow/sf_top/check_floorplan.py $(TOP_RESULTS)/3_place.odb flow/sf_top/config.mk
+
+# clock tree, routing and the final database with its GDS
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-finish: top-route
+	$(TOP_ORFS) finish
+
+top-signoff: top-finish
+	signoff run signoff/sf_top.toml -j $(TOP_THREADS) --out build/signoff/sf_top.full
 
 top-early: top-place
 	signoff run -j 4 signoff/sf_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/sf_top.early

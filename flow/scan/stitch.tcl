@@ -6,6 +6,8 @@ if { $port_buffer == "NULL" } {
   utl::error FLW 910 "no master $::env(SCAN_PORT_BUFFER)"
 }
 
+source [file join [file dirname [info script]] procs.tcl]
+
 # scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -21,35 +23,6 @@ if { [llength $flops] < $chain_count } {
   utl::error FLW 912 "[llength $flops] scan flops for $chain_count chains"
 }
 
-proc scan_clock_root { net } {
-  while { 1 } {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set next NULL
-    foreach input {A CLK} {
-      set pin [[$driver getInst] findITerm $input]
-      if { $pin != "NULL" && [$pin getNet] != "NULL" } {
-        set next [$pin getNet]
-        break
-      }
-    }
-    if { $next == "NULL" } {
-      return ""
-    }
-    set net $next
-  }
-}
-
 # A chain may not cross clock domains, so every flop must trace back to one clock port.
 set domains {}
 foreach inst $flops {
@@ -57,35 +30,6 @@ foreach inst $flops {
 }
 if { [dict size $domains] != 1 } {
   utl::error FLW 913 "scan flops span clock roots [dict keys $domains]"
-}
-
-# Each scan port gets a buffer of its own, placed at the pin for the legaliser to settle.
-proc scan_port_buffer { block master bterm inner } {
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
-  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  if { $inner == "NULL" } {
-    set inner [odb::dbNet_create $block ${name}_buffered]
-  }
-  if { [$bterm getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect [$bterm getNet]
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm Y] connect [$bterm getNet]
-    [$buffer findITerm A] connect $inner
-  }
-  foreach pin {VDD VSS} {
-    set supply [$block findNet $pin]
-    if { $supply != "NULL" } {
-      [$buffer findITerm $pin] connect $supply
-    }
-  }
-  return $inner
 }
 
 # serpentine order in bands from the bottom

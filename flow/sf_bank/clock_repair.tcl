@@ -48,7 +48,10 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 924 "no ungated leaf of the clk_mesh tree"
 }
 
-# hang each RAM clock pin on the nearest leaf
+# Each RAM clock pin gets a buffer of its own beside the pin, driven from the same net as the nearest
+# leaf buffer, so the RAM is clocked with the registers and no leaf net is stretched out to a macro.
+set ram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set core [$block getCoreArea]
 foreach pin $::ram_clock_pins {
   lassign $pin inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -63,36 +66,29 @@ foreach pin $::ram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 925 "$inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  set leaf_driver ""
+  foreach leaf_iterm [$best getITerms] {
+    if { [$leaf_iterm isOutputSignal] } {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name [string map {/ _} $inst_name]_clock
+  set buffer [odb::dbInst_create $block $ram_buffer_master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$ram_buffer_master getWidth]) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$ram_buffer_master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 925 "$inst_name/$pin_name on [$buffer getName], fed from [$parent getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from the nearest leaf"
 }
 estimate_parasitics -placement
 
-# The port delays count from the registers' mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
-estimate_parasitics -placement
-report_clock_min_period
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# setup first, then hold with the delay cells that are kept for hold alone
-set list_file [open $::env(TECH_DIR)/hold_buffers.txt]
-set hold_buffers [read $list_file]
-close $list_file
-repair_timing -setup -setup_margin $::env(BANK_SETUP_MARGIN) -verbose
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $::env(BANK_HOLD_MARGIN) -verbose
-
-# Scan shift paths are timed only in shift mode, where the enable selects them.
-source $::env(SHIFT_SDC)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(BANK_HOLD_MARGIN) -verbose
-set_dont_use $hold_buffers
-
-source $::env(FUNC_SDC)
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+source $::env(PROJECT_DIR)/flow/common/clock_repair.tcl

@@ -64,6 +64,10 @@ export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/sf_bank/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Routed wires came out longer than the placement's estimate, and 50 pins broke the 320 ps slew limit
+# at sign-off, so repair works to a fifth below the Liberty limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # scan chains, stitched by location once the cells are placed
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/stitch.tcl
@@ -79,14 +83,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/sf_bank/clock_repair.tcl
 export FUNC_SDC = $(PROJECT_DIR)/constraints/sf_bank.func.sdc
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/sf_bank.shift.sdc
-export BANK_SETUP_MARGIN = 10
-export BANK_HOLD_MARGIN = 10
+export CTS_SETUP_MARGIN = 10
+export CTS_HOLD_MARGIN = 10
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/sf_bank/scan_enable_buffer.tcl
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/sf_bank/decap.tcl
-BANK_FLAVOURS = L R SL
-export BANK_DECAP_CELLS = $(foreach vt,$(BANK_FLAVOURS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))
-# The platform appends every flavour's decaps to its own list, so only override keeps them out of
-# the fill step. Each flavour needs its own fillers, since a gap takes the implant of its neighbours.
-override export FILL_CELLS = $(foreach vt,$(BANK_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/scan_enable_buffer.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/decap.tcl
+include $(PROJECT_DIR)/flow/common/fill.mk

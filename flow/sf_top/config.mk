@@ -10,6 +10,7 @@ BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/sf_bank/abstract
 export BANK_LEF = $(BANK_ABSTRACT)/sf_bank.lef
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/sf_bank_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sf_bank/results/asap7/sf_bank/eco/6_final.gds
 
 # synthesis
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/sf_pkg.sv \
@@ -30,7 +31,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # The reset synchronizers need the kit's only flop with an asynchronous clear. It has no scan twin and stays off the chains.
-TECH_DIR ?= $(PROJECT_ROOT)/build/tech
+export TECH_DIR ?= $(PROJECT_ROOT)/build/tech
 ifeq ($(wildcard $(TECH_DIR)/dont_use.txt),)
   $(error $(TECH_DIR)/dont_use.txt is missing: build the technology set-up first)
 endif
@@ -57,7 +58,36 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/parasitics.tcl
+# repair to a fifth below the Liberty limits, which routed wires eat into
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# scan chains, the top's flops appended to the partitions' chains by location once placed
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/stitch.tcl
+export SCAN_ORDER_BAND = 2.7
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_BANK_CHAINS = 4
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# The tree builder reads each partition's clock insertion from its Liberty view and balances the
+# top's registers against it, so the top is clocked at the partitions' mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_repair.tcl
+export FUNC_SDC = $(TOP_SDC)
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/sf_top.shift.sdc
+export CTS_SETUP_MARGIN = 10
+export CTS_HOLD_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_buffer.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
+include $(PROJECT_ROOT)/flow/common/fill.mk
+export GDS_ALLOW_EMPTY = fake.*
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layers.tcl

@@ -1,0 +1,90 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/5_route.odb ../base/5_route.sdc
+
+# timing from sign-off's own extraction, one file a corner
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# pins of every net before the edits
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set before [net_pins $block]
+
+remove_fillers
+global_route -start_incremental
+
+# setup, then hold with the delay cells kept for hold alone, then shift-mode hold
+set list_file [open $::env(TECH_DIR)/hold_buffers.txt]
+set hold_buffers [read $list_file]
+close $list_file
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+source $::env(SHIFT_SDC)
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_buffers
+source $::env(FUNC_SDC)
+
+# Only new and resized cells move: the others are locked around legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of nets whose pins changed are removed, so the router takes them again.
+set after [net_pins $block]
+set rerouted 0
+dict for {name items} $after {
+  if { [dict exists $before $name] && [dict get $before $name] == $items } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 960 "ECO reroutes $rerouted nets"
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas
+
+# Fillers only: decaps placed after routing can break spacing to the wires beside them.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,161 @@
+set block [ord::get_db_block]
+set band [expr { round([ord::microns_to_dbu $::env(SCAN_ORDER_BAND)]) }]
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set bank_chains $::env(SCAN_BANK_CHAINS)
+source $::env(PROJECT_ROOT)/flow/scan/procs.tcl
+
+# The floorplan and the placer's repair leave buffers between a port and its source, so a chain's
+# end is the input of the buffer nearest the source where there is one.
+proc output_source { bterm } {
+  set net [$bterm getNet]
+  set input NULL
+  while { 1 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return $input
+    }
+    set input [$driver findITerm A]
+    set net [$input getNet]
+  }
+}
+
+proc attach_output { block master bterm last } {
+  set input [output_source $bterm]
+  if { $input != "NULL" } {
+    $input disconnect
+    $input connect $last
+    return
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  scan_port_buffer $block $master $bterm $last
+}
+
+proc output_net { bterm } {
+  set input [output_source $bterm]
+  if { $input != "NULL" } {
+    return [$input getNet]
+  }
+  return [$bterm getNet]
+}
+
+# serpentine order in horizontal bands from the bottom
+proc serpentine { insts band } {
+  set keyed {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set row [expr { $y / $band }]
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+# Each SI takes the QN before it, so the chain inverts at every link.
+proc stitch { members previous } {
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  return $previous
+}
+
+# The reset synchronizers' plain flops stay off the chains, and a chain must not end on a
+# synchronizer's first stage, which would make the shift path look like a second stage.
+proc chain_end_fixed { members } {
+  set last [lindex $members end]
+  if { ![string match *first_stage* [$last getName]] } {
+    return $members
+  }
+  for { set i [expr { [llength $members] - 2 }] } { $i >= 0 } { incr i -1 } {
+    if { ![string match *first_stage* [[lindex $members $i] getName]] } {
+      set swapped [lreplace $members $i $i $last]
+      return [lreplace $swapped end end [lindex $members $i]]
+    }
+  }
+  utl::error FLW 951 "every flop of the chain is a synchronizer's first stage"
+}
+
+# scan flops of the top, by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^SDFH} [[$inst getMaster] getName]] } {
+    continue
+  }
+  dict lappend domains [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
+}
+foreach root [dict keys $domains] {
+  if { $root ni {clk_mesh clk_ring} } {
+    utl::error FLW 952 "[llength [dict get $domains $root]] scan flops trace to '$root', not to a clock port"
+  }
+}
+set mesh_flops [dict get $domains clk_mesh]
+set ring_flops [dict get $domains clk_ring]
+
+# Mesh flops join the partitions' chains after each partition's last chain, in eight groups by x.
+# Banks k and k+4 share a column of the floorplan, so a column's two groups go to its two banks.
+set by_x {}
+foreach inst $mesh_flops {
+  set box [$inst getBBox]
+  lappend by_x [list [expr { ([$box xMin] + [$box xMax]) / 2 }] $inst]
+}
+set by_x [lmap item [lsort -integer -index 0 $by_x] { lindex $item 1 }]
+set total [llength $by_x]
+set lengths {}
+for { set group 0 } { $group < 8 } { incr group } {
+  set members [lrange $by_x [expr { $group * $total / 8 }] [expr { ($group + 1) * $total / 8 - 1 }]]
+  set bank [expr { $group / 2 + ($group % 2) * 4 }]
+  set chain $bank
+  set members [chain_end_fixed [serpentine $members $band]]
+
+  # the partition's last chain drives the top's port in the netlist
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set bank_pin [[$block findInst u_bank$bank] findITerm "scan_out\[[expr { $bank_chains - 1 }]\]"]
+  set from_bank [$bank_pin getNet]
+  if { [output_net $scan_out] != $from_bank } {
+    utl::error FLW 953 "scan_out\[$chain\] is not driven by u_bank$bank"
+  }
+  set last [stitch $members $from_bank]
+  attach_output $block $port_buffer $scan_out $last
+  lappend lengths [llength $members]
+  utl::info FLW 954 "scan chain $chain: u_bank$bank chains then [llength $members] top flops"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if { $longest > $shortest + 1 } {
+  utl::error FLW 955 "top segments unbalanced: $lengths"
+}
+
+# ring domain chain between its own ports, which the RTL leaves unconnected and tied low
+set ring_chain 8
+set scan_in [$block findBTerm "scan_in\[$ring_chain\]"]
+set scan_out [$block findBTerm "scan_out\[$ring_chain\]"]
+if { [$scan_in getNet] == "NULL" } {
+  set input_net [odb::dbNet_create $block "scan_in_${ring_chain}_port"]
+  $scan_in connect $input_net
+}
+set tie_net [output_net $scan_out]
+foreach iterm [$tie_net getITerms] {
+  set tie [$iterm getInst]
+  if { [$iterm isOutputSignal] } {
+    if { ![regexp {^TIE} [[$tie getMaster] getName]] } {
+      utl::error FLW 956 "scan_out\[$ring_chain\] is driven by [$tie getName], not a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+}
+set members [chain_end_fixed [serpentine $ring_flops $band]]
+set last [stitch $members [scan_port_buffer $block $port_buffer $scan_in NULL]]
+attach_output $block $port_buffer $scan_out $last
+utl::info FLW 957 "scan chain $ring_chain: [llength $members] ring flops"
+utl::info FLW 958 "top scan segments stitched: [join $lengths { }] mesh flops, [llength $members] ring flops"
