@@ -17,10 +17,10 @@ ci-install:
 
 # bench on the RTL, at both levels
 ci-bench-top:
-	signoff run signoff/sf_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/sf_top.bench
+	signoff run signoff/sf_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/sf_top.bench
 
 ci-bench-bank:
-	signoff run signoff/sf_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/sf_bank.bench
+	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/sf_bank.bench
 
 bench: ci-bench-top ci-bench-bank
 

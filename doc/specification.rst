@@ -146,7 +146,11 @@ superset of the entries for its page that costs little waiting and needs no
 page compare between entries. Since later requests for the page are held,
 every entry for the page is older than the flush, and the causing request's
 own decision leaves first. Request and flush entries both take the lowest
-free entry.
+free entry. The lowest free entry's record is written in every cycle in which
+B1 holds a request or B4 creates a flush, whether or not the request is
+admitted, because the record matters only once the entry is valid. This keeps
+the match and hold off the entries' clock-gate enables, whose check comes at
+the gate's early clock.
 
 ``PENDING_DEPTH`` is 43. The accepted range is 24 to 48, and the completion
 tag's 6-bit entry field covers it. An entry lives for the 60-cycle completion
@@ -287,7 +291,8 @@ possible behind 550 ps of insertion.
 ports of ``sf_top``                input       output      mode
 =================================  ==========  ==========  =====================
 ``req*``, ``snp*``                 450 ps      400 ps      ``func``
-``ring_*``                         5 ns        5 ns        ``func``
+``scan_*`` of chains 0 to 7        450 ps      400 ps      ``func``
+``ring_*``, ``scan_*`` of chain 8  5 ns        5 ns        ``func``
 every port                         5 ns        5 ns        ``shift``
 =================================  ==========  ==========  =====================
 
@@ -337,12 +342,15 @@ Minimum delays are 0 ps throughout.
      - 470 ps
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 5 ns
-     - ``shift`` mode only
-     -
+     - 500 ps
+     - a link of the top's chain between partitions or from a top register
+     - 470 ps
 
 The last column is what is left of the 1,000 ps cycle after the budget and
-the 30 ps of setup uncertainty. The 300 um of wire reaches from the spine's
+the 30 ps of setup uncertainty. Every port has 5 ns each way in ``shift``.
+The scan ports carry no data in ``func``, but the scan flop's SI arc has no
+condition, so ``scan_en`` held low still times them into the chain's first
+flop. They are given functional budgets there rather than an exception. The 300 um of wire reaches from the spine's
 centre to the pins of bank 0, 3, 4 or 7, the farthest banks. The inputs at
 350 ps are driven from top registers near the spine's centre. The event
 pulses are captured in a register of the top beside each bank on the spine,
@@ -367,7 +375,14 @@ Test
 The block has full scan. Chains never mix clock domains. ``sf_top`` has nine
 chains. Chains 0 to 7 hold the ``clk_mesh`` registers and chain 8 holds the
 ``clk_ring`` registers. Each partition declares four chains as ports in its
-RTL, and the top stitches them into its own. Registers with an enable are
+RTL, stitched in the partition by location, and the top joins them in series,
+so chain k of the top runs through the four chains of ``u_bankk``. The top's
+own ``clk_mesh`` registers are cut by location into eight equal groups, each
+appended after one partition's chains, and its ``clk_ring`` registers form
+chain 8 alone. Chain 8 is therefore far shorter than the others (133 against
+about 7,000 registers), because it is the only chain in its domain. The four
+reset synchronizer flops stay off the chains, since no scan flop has an
+asynchronous clear, and no chain ends on a synchronizer's first stage. Registers with an enable are
 gated through ICG cells behind a wrapper, with the test enable tied to
 ``scan_en``, so every gated clock runs during shift.
 

@@ -73,7 +73,7 @@ foreach pin $::ram_clock_pins {
     }
   }
   set parent [[$leaf_driver findITerm A] getNet]
-  set name [string map {/ _} $inst_name]_clock
+  set name [string map {/ _} $inst_name]_${pin_name}_clock
   set buffer [odb::dbInst_create $block $ram_buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
