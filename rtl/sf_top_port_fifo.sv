@@ -20,6 +20,7 @@ module sf_top_port_fifo
   localparam int DEPTH = PORT_FIFO_DEPTH;
 
   logic [DEPTH-1:0]                         occupied;
+  logic                                     head_empty;
   logic [DEPTH-1:0][BANKS-1:0]              slot_bank;
   logic [DEPTH-1:0][BANK_REQ_PORT_LSB-1:0]  slot_fields;
   logic [DEPTH-1:0]                         occupied_after;
@@ -40,7 +41,9 @@ module sf_top_port_fifo
   logic                                     started;
 
   // window, slot 0 bypassed when empty
-  assign window_bank[0] = occupied[0] ? slot_bank[0] : request_bank;
+  // The bank select has its own copy of the head's state, held inverted so that synthesis keeps it
+  // apart from occupied[0], whose fanout to the 77 field bits would otherwise sit on every grant path.
+  assign window_bank[0] = head_empty ? request_bank : slot_bank[0];
   assign window_fields[0] = occupied[0] ? slot_fields[0] : request_fields;
 
   for (genvar s = 1; s < 4; s++) begin : g_window
@@ -80,10 +83,13 @@ module sf_top_port_fifo
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       occupied <= '0;
+      head_empty <= 1'b1;
     end else if (push && !removal) begin
       occupied <= occupied | first_empty;
+      head_empty <= head_empty && !first_empty[0];
     end else if (removal && !push) begin
       occupied <= occupied_after;
+      head_empty <= !occupied_after[0];
     end
   end
 
