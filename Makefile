@@ -5,11 +5,18 @@ export TMPDIR := /tmp
 NUM_CORES ?= 6
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci-install bench ci-bench-top ci-bench-bank mutants mutants-bank mutants-top model-test clean
+.PHONY: all signoff ci-install bench ci-bench-top ci-bench-bank mutants mutants-bank mutants-top model-test clean
 
 all: bank-place top-place
 
-include $(wildcard flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/checks.mk)
+# Both levels to GDS, ECO included, sign-off at each level and the project's own target checks. With -k
+# every check runs and each failure is listed, since the failures of this run are the next work.
+SIGNOFF_TARGETS := bank-signoff top-signoff own-checks check-scan-bank check-scan-top check-scan-fault timing-checks
+
+signoff:
+	$(MAKE) -k $(SIGNOFF_TARGETS)
+
+include $(wildcard flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/checks.mk scripts/scan.mk scripts/timing.mk)
 
 # tools the checks need beyond the machine's image
 ci-install:

@@ -7,3 +7,10 @@ bank-place-4,3b7bbe3 (scan stitched),sf_bank,place,+50.1,0,-2.3,0,,,bank_route.r
 bank-cts-1,3b7bbe3,sf_bank,cts,+5.2,0,+10.0,,,,bank_route.rst
 bank-grt-1,3b7bbe3,sf_bank,global route,+0.0,0,+0.8,0,,,bank_route.rst
 bank-final-1,3b7bbe3,sf_bank,signoff timing,-42.0,-987.1,-33.3,0,2,,bank_route.rst
+bank-place-5,8e2e0fa,sf_bank,place,-34.6,-1257.0,-2.0,,,,bank_route_2.rst
+bank-cts-2,8e2e0fa,sf_bank,cts,-1.6,-1.6,-1.0,,,,bank_route_2.rst
+bank-grt-2,8e2e0fa,sf_bank,global route,+0.0,0,+3.0,0,,,bank_route_2.rst
+bank-final-2,8e2e0fa,sf_bank,signoff timing,-44.0,,+2.2,0,2,,bank_route_2.rst
+top-place-2,af24950,sf_top,place,-105.4,-18290,,0 (map),,,top_placement_2.rst
+top-place-3,697881c,sf_top,place,-104.4,-14297,,0 (map),,,top_placement_2.rst
+top-place-4,697881c and place_repair.tcl,sf_top,place,-1.9,-4.0,,0 (map),,,top_placement_2.rst

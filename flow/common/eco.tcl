@@ -28,8 +28,13 @@ proc net_pins { block } {
 
 set block [ord::get_db_block]
 set before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # setup, then hold with the delay cells kept for hold alone, then shift-mode hold
@@ -50,7 +55,9 @@ source $::env(FUNC_SDC)
 # Only new and resized cells move: the others are locked around legalisation.
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -74,11 +81,21 @@ dict for {name items} $after {
   }
   incr rerouted
 }
+
+# Nets with a marker left by the router are taken again from scratch, with fresh pin access.
+set report [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
+foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
+  set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+close $report
 utl::info FLW 960 "ECO reroutes $rerouted nets"
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 check_antennas
 
 # Fillers only: decaps placed after routing can break spacing to the wires beside them.

@@ -57,7 +57,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/parasitics.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 # repair to a fifth below the Liberty limits, which routed wires eat into
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
