@@ -74,7 +74,8 @@ bank-base-timing: bank-finish $(BANK_RESULTS)/1_synth.v
 bank-eco: bank-base-timing
 	mkdir -p $(BANK_WORK)/results/asap7/sf_bank/eco
 	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SPEF_DIR=$(abspath $(BANK_ECO_SPEF)) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+	  ECO_SPEF_DIR=$(abspath $(BANK_ECO_SPEF)) \
+	  ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10 ECO_ROUTE_ITERATIONS=10
 	$(BANK_ECO_FLOW) do-finish
 	$(BANK_ECO_FLOW) do-gds
 

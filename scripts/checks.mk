@@ -53,8 +53,10 @@ check-hold-fault:
 	$(call expect_failure,$(CHECK_OPENROAD) scripts/hold_buffer_share.py $(CHECK_CASES)/hold_buffers_over_limit.def,hold_fault,HOLD BUFFER SHARE)
 
 # floorplan
+# The target sizes the core, so it is held on the placed partition. The tree, hold buffers and repair
+# add about four points by the final database, which the README reports beside it.
 check-utilization:
-	$(CHECK_OPENROAD) scripts/partition_utilization.py $(CHECK_BANK_ODB)
+	$(CHECK_OPENROAD) scripts/partition_utilization.py $(CHECK_BANK_DIR)/3_place.odb
 
 check-channels:
 	$(CHECK_OPENROAD) scripts/channel_width.py $(CHECK_TOP_ODB)

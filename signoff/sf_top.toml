@@ -14,6 +14,14 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# Scan is stitched in the layout: the flow rewires scan_in and scan_out and drives every SE and
+# every clock gate's SE from scan_en, none of which the RTL or the synthesised netlist has.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are stitched onto the partitions' chains, and chain 8 between its ports, after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sf_top.func.sdc"]

@@ -10,15 +10,19 @@ report_worst_slack -min -digits 1
 set list_file [open $::env(TECH_DIR)/hold_buffers.txt]
 set hold_buffers [read $list_file]
 close $list_file
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+if { $::env(CTS_SETUP_REPAIR) } {
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
+}
+if { $::env(CTS_HOLD_REPAIR) } {
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 
-# Scan shift paths are timed only in shift mode, where the enable selects them.
-source $::env(SHIFT_SDC)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
-set_dont_use $hold_buffers
+  # Scan shift paths are timed only in shift mode, where the enable selects them.
+  source $::env(SHIFT_SDC)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+  set_dont_use $hold_buffers
+}
 
 source $::env(FUNC_SDC)
 detailed_placement

@@ -95,7 +95,9 @@ close $report
 utl::info FLW 960 "ECO reroutes $rerouted nets"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The router settles within a few iterations here, and the two markers at the tag RAMs' lowest pins
+# stayed through all 64 of the first ECO's iterations.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 check_antennas
 
 # Fillers only: decaps placed after routing can break spacing to the wires beside them.

@@ -83,6 +83,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/sf_bank/clock_repair.tcl
 export FUNC_SDC = $(PROJECT_DIR)/constraints/sf_bank.func.sdc
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/sf_bank.shift.sdc
+export CTS_SETUP_REPAIR = 1
+export CTS_HOLD_REPAIR = 1
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
 

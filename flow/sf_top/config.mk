@@ -80,11 +80,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_repair.tcl
 export FUNC_SDC = $(TOP_SDC)
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/sf_top.shift.sdc
+# The requests into the partitions miss by up to 284 ps once the tree is built, because the partition
+# takes them on clock-gate enables whose clock comes 130 ps before its registers', and the tree holds the
+# partition pins back by its largest insertion. No sizing recovers that, and a repair across 2,159 endpoints
+# ran for hours, so the tree's setup repair is left out until the partition's input stage is changed.
+export CTS_SETUP_REPAIR = 0
+# Hold repair after the tree found 167 ps of hold misses on the scan links between the top's own registers,
+# where the tree leaves up to about 200 ps between neighbours in a chain, and had added 574 buffers after
+# 500 iterations. It is left out until the tree is balanced, and the misses stand in the sign-off run.
+export CTS_HOLD_REPAIR = 0
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # routing
+# For the same reason the repair after global routing is left out at the top, so its hold and slew
+# repairs are those made after the tree and at placement.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_buffer.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
 include $(PROJECT_ROOT)/flow/common/fill.mk
