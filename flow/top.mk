@@ -8,7 +8,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_THREADS) OMP_NUM_THREADS=$(TOP_THREADS)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-route top-finish top-signoff
+  top-cts top-route top-finish top-image top-signoff
 
 # the top reads the placed partition's abstract
 top-synth: bank-abstract
@@ -42,6 +42,13 @@ top-route: top-cts
 
 top-finish: top-route
 	$(TOP_ORFS) finish
+
+top-image: top-finish
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/sf_top/final_picture.tcl \
+		RUN_LOG_NAME_STEM=6_picture \
+		OPENROAD_CMD="openroad -gui -exit -no_init -threads 4"
+	test -s $(TOP_WORK)/final.png
 
 top-signoff: top-finish
 	signoff run signoff/sf_top.toml -j $(TOP_THREADS) --out build/signoff/sf_top.full
