@@ -107,8 +107,9 @@ runs are named by their plusargs, model properties by model and property.
        wires a side, needing 43 um against a 42 um spine.
      - serious
      - Spine of 48 um sized from its tracks, die near 556 by 278 um.
-     - Congestion map of the placed top, and global-route overflow at the
-       first full pass, in the run records.
+     - Congestion map of the placed top (no spine gcell over capacity,
+       top-place-4), and the first full pass's global route, with no
+       overflow on any layer (top-grt-1), in the run records.
    * - 13
      - The locked cell ceilings are twice the estimates, so a much larger
        netlist would pass the size check.

@@ -377,6 +377,11 @@ A reset of one domain alone leaves the other domain running:
   for the mesh side's acknowledge to fall before it starts an access.
 * The ring node takes flits from the third rising edge of ``clk_ring`` after
   ``rst_ring_n`` rises. A flit offered earlier is lost.
+* The mesh outputs are defined from the third rising edge of ``clk_mesh``
+  after ``rst_mesh_n`` falls, since the reset passes the synchronizer, the
+  distribution register and then the output registers. From that edge until
+  the first request credit, no request credit and no snoop flit leaves the
+  block. Before it the outputs hold whatever the registers held.
 
 After ``rst_mesh_n`` each bank clears its RAMs in 256 cycles, and the
 request credits of every port are issued only when every bank has finished.

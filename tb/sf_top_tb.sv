@@ -110,7 +110,7 @@ module sf_top_tb;
 
   // mesh ports are sampled at the falling edge and driven for the next rising edge
   longint cycle;
-  int mesh_reset_edges = 1;
+  int mesh_reset_edges = 0;
   bit mesh_in_reset = 1'b1;
   bit noise_enable;
   realtime mesh_rise_time;
@@ -163,7 +163,7 @@ module sf_top_tb;
           stops[p].reset(cycle);
         end
       end
-      if (mesh_reset_edges >= 2) begin
+      if (mesh_reset_edges >= 3) begin
         for (int p = 0; p < PORTS; p++) begin
           if (req_credit[p]) begin
             bench_fail($sformatf("request port %0d returned a credit during rst_mesh_n", p));

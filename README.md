@@ -8,37 +8,38 @@ The picture is the top after placement (run top-place-1 in `runs/runs.csv`), wit
 
 ## Status
 
-The design is not signed off. Both levels are written at full size and pass the bench with mutants. The partition is placed at 1.0 GHz with positive slack at the slow corner and has been taken through scan stitching, its clock tree and routing to GDS, where sign-off timing misses by 42 ps of setup and 33 ps of hold. The top is placed 70.6 ps short, 20.6 ps outside the 5% allowed at placement. A full `signoff run` at either level is still open.
+The design is not signed off. Both levels are written at full size, pass the bench with coverage and mutants, and have been taken to GDS with a full `signoff run` at each level (`runs/signoff.rst`). The partition misses sign-off on setup at its input queue's clock gates and on two router markers at tag RAM pins. The top was routed without timing repair after its clock tree, because the requests into the partitions miss by up to 284 ps once the tree is built: the partition takes them on clock-gate enables whose clock comes 130 ps ahead of its registers. That needs an RTL change in the partition's input stage, so the RTL is not frozen yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition placed at +70.4 ps setup slack (ideal clock) | bank-place-3 |
-| | | top placed at -70.6 ps setup slack (ideal clocks) | top-place-1 |
-| throughput, working set that fits | at least 3.6 requests a cycle | 3.68 | bench workload at e9a3ed3 |
-| request to decision, uncontended | at most 8 cycles | 7 | bench latency at e9a3ed3 |
-| miss-heavy throughput | reported, no target | 1.582 | bench victims at e9a3ed3 |
-| partition utilization | 52% | 52.3% | bank-place-3 |
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition placed at -34.6 ps (ideal clock), sign-off setup -29.4 ps after the ECO | bank-place-5, bank-eco-1 |
+| | | top placed at -1.9 ps (ideal clocks), -284 ps after the tree | top-place-4, top-cts-1 |
+| throughput, working set that fits | at least 3.6 requests a cycle | 3.68 | bench workload at 697881c |
+| request to decision, uncontended | at most 8 cycles | 7 | bench latency at 697881c |
+| miss-heavy throughput | reported, no target | 1.582 | bench victims at 697881c |
+| coverage | 90% of lines and branches | lines 100% at both levels, branches 99.2% (top) and 100% (partition) | CI at 2125206 |
+| partition utilization | 52% | 52.3% placed, 56.6% in the final database | bank-place-5 |
 | partition cells (plan) | about 26,000 | 26,130 after synthesis | runs/bank_synthesis_depth.rst |
-| top cells without partitions (plan) | about 16,000 | 46,780 after synthesis | top-place-1 |
-| die outline | 2:1 rectangle, channels at most 12 um | 556.0 x 278.1 um, channels 11.66 um | top-place-1 |
-| SLVT share of cells | at most 35% | 28.8% of the routed partition's cells | bank-final-1 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: 219 to 358 ps, skew 139 ps | bank-cts-1 |
-| hold buffers | under 8% of cell area | 6.0% of the routed partition | bank-final-1 |
-| partition sign-off timing | no negative slack | setup -42.0 ps, hold -33.3 ps, 2 router DRC markers | bank-final-1 |
-| static IR drop | 3% a rail | not yet measured | |
+| top cells without partitions (plan) | about 16,000 | 47,132 after synthesis | top-place-4 |
+| die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um | top-place-4 |
+| SLVT share of cells | at most 35% | 27.6% of the partition's final cells | bank-eco-1 |
+| hold buffers | under 8% of cell area | 5.8% of the partition's final cell area | bank-eco-1 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: insertion 301.5 ps, skew 82.4 ps | bank-eco-1 |
+| static IR drop | 3% a rail (1% partition, 2% top) | see `runs/signoff.rst` | bank-signoff-1 |
 | RC correlation, stage margins | within 10%, margins held | not yet measured | |
 
-The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something.
+The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run are in `runs/signoff.csv`.
 
 ## Open items
 
-- The top's placed timing: the snoop credit overflow flag and the request crossbar into the corner partitions (`runs/top_placement.rst`).
-- The partition's clock insertion (over its 200 ps budget), its sign-off setup and hold, clock and data slew, and two M4 spacing markers at the tag RAM pins (`runs/bank_route.rst`).
-- The proof of the scan-port exceptions in the functional constraints.
-- The top's clock tree, scan stitching and routing, and a full `signoff run` at both levels.
-- The top's own cell count is nearly three times the plan's estimate.
-- RC fitting, stage margins, IR drop, hand-off views and flat timing.
-- Mutants: 28 of 30 caught at the top and 29 of 30 at the partition (`runs/mutants.rst`). One survivor, a pending-table wait bit in a one-cycle window, has no directed test yet.
+- The partition's input queue captures requests on clock-gate enables. Its sign-off setup misses there by 29.4 ps, and the top's requests into the partitions miss by up to 284 ps once the tree is built (`runs/top_route.rst`). The fix is in the partition's RTL: capture into registers with an enable, and balance the top's tree to the partitions' mean register latency in place of their largest.
+- Hold at the top: 193 ps on the scan links between the top's own registers after the tree, left unrepaired in this pass.
+- Two M4 spacing markers at the lowest read-data pin of the upper tag RAM in each stack (`runs/bank_route_2.rst`).
+- The partition's clock insertion is over its planned 200 ps.
+- RTL freeze, RC fitting and stage margins, hand-off views.
+- The top's own cell count is nearly three times the plan's estimate, within the size check's ceiling.
+- The top's flat timing and scan shift simulation take hours (each flat session about 35 minutes); they run in `make signoff`.
+- Mutants: 28 of 30 and 17 of 20 in control at the top, 29 of 30 and 18 of 20 in the partition. The survivors are in `runs/mutants.rst`.
 
 ## Using it
 
@@ -46,11 +47,13 @@ The project needs these tools, all on the machine's image: the `signoff` command
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, bench and mutants at both levels, model tests, the four-state reset check, the partition through placement with its checks, and `signoff run --early` on both levels |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `bash .ci/run` | the test command: lock, bench with coverage and mutants at both levels, model tests, the four-state reset check, the partition through placement with its checks, and `signoff run --early` on both levels |
+| `make signoff` | both levels to GDS with the partition's ECO, `signoff run` at each level, and the project's own checks (reset, SLVT share, hold buffers, utilization, channels, scan shift, flat timing, insertion and skew through the hierarchy), each with its failing case |
+| `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
-| `make bank-place`, `make bank-abstract` | the partition through placement, and its abstract for the top |
-| `make top-place` | the top through placement, on the partition's abstract |
+| `make bank-place`, `make bank-finish`, `make bank-eco` | the partition through placement, to GDS, and the ECO on sign-off's extraction |
+| `make bank-abstract` | the partition's LEF and timing views for the top, one session a corner, from the ECO database |
+| `make top-place`, `make top-finish` | the top through placement and to GDS, on the partition's abstract |
 | `make own-checks` | the project's own target checks |
 
 ## Documents
