@@ -14,3 +14,7 @@ bank-final-2,8e2e0fa,sf_bank,signoff timing,-44.0,,+2.2,0,2,,bank_route_2.rst
 top-place-2,af24950,sf_top,place,-105.4,-18290,,0 (map),,,top_placement_2.rst
 top-place-3,697881c,sf_top,place,-104.4,-14297,,0 (map),,,top_placement_2.rst
 top-place-4,697881c and place_repair.tcl,sf_top,place,-1.9,-4.0,,0 (map),,,top_placement_2.rst
+bank-eco-1,8e2e0fa (ECO at 5 ps),sf_bank,signoff timing,-29.4,-159.5,+4.5,0,2,,bank_route_2.rst
+bank-signoff-1,91cda79 (ECO at 40 ps),sf_bank,signoff,-20.6,-83.0,+8.8,0,2,4693.7,signoff.rst
+top-cts-1,91cda79,sf_top,cts,-284.1,-117800,-193.0,,,,top_route.rst
+top-grt-1,91cda79,sf_top,global route,,,,0,,,top_route.rst

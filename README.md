@@ -12,7 +12,7 @@ The design is not signed off. Both levels are written at full size, pass the ben
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition placed at -34.6 ps (ideal clock), sign-off setup -29.4 ps after the ECO | bank-place-5, bank-eco-1 |
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition placed at -34.6 ps (ideal clock), sign-off setup -20.6 ps after the ECO | bank-place-5, bank-signoff-1 |
 | | | top placed at -1.9 ps (ideal clocks), -284 ps after the tree | top-place-4, top-cts-1 |
 | throughput, working set that fits | at least 3.6 requests a cycle | 3.68 | bench workload at 697881c |
 | request to decision, uncontended | at most 8 cycles | 7 | bench latency at 697881c |
@@ -22,17 +22,17 @@ The design is not signed off. Both levels are written at full size, pass the ben
 | partition cells (plan) | about 26,000 | 26,130 after synthesis | runs/bank_synthesis_depth.rst |
 | top cells without partitions (plan) | about 16,000 | 47,132 after synthesis | top-place-4 |
 | die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um | top-place-4 |
-| SLVT share of cells | at most 35% | 27.6% of the partition's final cells | bank-eco-1 |
-| hold buffers | under 8% of cell area | 5.8% of the partition's final cell area | bank-eco-1 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: insertion 301.5 ps, skew 82.4 ps | bank-eco-1 |
-| static IR drop | 3% a rail (1% partition, 2% top) | see `runs/signoff.rst` | bank-signoff-1 |
+| SLVT share of cells | at most 35% | 27.5% of the partition's final cells | bank-signoff-1 |
+| hold buffers | under 8% of cell area | 6.2% of the partition's final cell area | bank-signoff-1 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: insertion 301.5 ps, skew 82.5 ps | bank-signoff-1 |
+| static IR drop | 3% a rail (1% partition, 2% top) | partition 0.557%, top see `runs/signoff.rst` | bank-signoff-1 |
 | RC correlation, stage margins | within 10%, margins held | not yet measured | |
 
 The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run are in `runs/signoff.csv`.
 
 ## Open items
 
-- The partition's input queue captures requests on clock-gate enables. Its sign-off setup misses there by 29.4 ps, and the top's requests into the partitions miss by up to 284 ps once the tree is built (`runs/top_route.rst`). The fix is in the partition's RTL: capture into registers with an enable, and balance the top's tree to the partitions' mean register latency in place of their largest.
+- The partition's input queue captures requests on clock-gate enables. Its sign-off setup misses there by 20.6 ps, and the top's requests into the partitions miss by up to 284 ps once the tree is built (`runs/top_route.rst`). The fix is in the partition's RTL: capture into registers with an enable, and balance the top's tree to the partitions' mean register latency in place of their largest.
 - Hold at the top: 193 ps on the scan links between the top's own registers after the tree, left unrepaired in this pass.
 - Two M4 spacing markers at the lowest read-data pin of the upper tag RAM in each stack (`runs/bank_route_2.rst`).
 - The partition's clock insertion is over its planned 200 ps.
