@@ -18,3 +18,4 @@ bank-eco-1,8e2e0fa (ECO at 5 ps),sf_bank,signoff timing,-29.4,-159.5,+4.5,0,2,,b
 bank-signoff-1,91cda79 (ECO at 40 ps),sf_bank,signoff,-20.6,-83.0,+8.8,0,2,4693.7,signoff.rst
 top-cts-1,91cda79,sf_top,cts,-284.1,-117800,-193.0,,,,top_route.rst
 top-grt-1,91cda79,sf_top,global route,,,,0,,,top_route.rst
+top-route-1,91cda79,sf_top,detailed route,,,,0,0,,top_route.rst

@@ -70,3 +70,29 @@ overflow on any layer:
 
 This is the first full pass's global-route overflow that the design
 review's row on the spine's tracks asks for.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing took 1 hour 15 minutes on 8 threads. It left 34,313
+violations after its first pass, 7,765 after the second and 13 after the
+fourth, and ended with none. The final report and the GDS merge with the
+partition's GDS took 9 minutes more.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34313.
+   [INFO DRT-0199]   Number of violations = 7765.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The picture in the README is this database. The top's sign-off run is in
+the record of the sign-off runs.
+
+Not run
+-------
+
+The top's own flat timing and its insertion and skew through the hierarchy
+were not run on this database, since each flat session of the top takes
+about 35 minutes and 24 GB (six sessions for timing, three for the clock).
+Both run in ``make signoff``.

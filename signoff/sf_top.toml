@@ -1,5 +1,7 @@
 include = "signoff/sf_top.limits.toml"
 design = "designs/sf_top.json"
+# the top reads eight partitions flat in some checks, so every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/sf_top/results/asap7/sf_top/base/1_synth.v"
@@ -21,6 +23,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are stitched onto the partitions' chains, and chain 8 between its ports, after global placement"
+
+# fields that the interface fixes or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["snp0_data[12]", "snp0_data[13]", "snp0_data[79]", "snp1_data[12]", "snp1_data[13]", "snp1_data[79]",
+         "snp2_data[12]", "snp2_data[13]", "snp2_data[79]", "snp3_data[12]", "snp3_data[13]", "snp3_data[79]"]
+reason = "a snoop flit's opcode is read or write, so its two upper bits are always 0, and bit 79 is reserved and sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_data[70]", "req0_data[71]", "req0_data[72]", "req0_data[73]", "req0_data[74]",
+         "req0_data[75]", "req0_data[76]", "req0_data[77]", "req0_data[78]", "req0_data[79]",
+         "req1_data[70]", "req1_data[71]", "req1_data[72]", "req1_data[73]", "req1_data[74]",
+         "req1_data[75]", "req1_data[76]", "req1_data[77]", "req1_data[78]", "req1_data[79]",
+         "req2_data[70]", "req2_data[71]", "req2_data[72]", "req2_data[73]", "req2_data[74]",
+         "req2_data[75]", "req2_data[76]", "req2_data[77]", "req2_data[78]", "req2_data[79]",
+         "req3_data[70]", "req3_data[71]", "req3_data[72]", "req3_data[73]", "req3_data[74]",
+         "req3_data[75]", "req3_data[76]", "req3_data[77]", "req3_data[78]", "req3_data[79]"]
+reason = "bits 79 to 70 of a request flit are reserved and never read, as the interface specification states"
 
 [[mode]]
 name = "func"

@@ -10,7 +10,9 @@ gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Layers/V8" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 save_image -area $::floorplan::die -width 900 $::env(WORK_HOME)/final.png

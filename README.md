@@ -2,9 +2,9 @@
 
 Samphire-SF is a page-classifying snoop filter for a 128-core server processor, built on the ASAP7 kit at 1.0 GHz. Each of the chip's eight copies of the block `sf_top` tracks the pages of one eighth of physical memory and answers every request from its four mesh stops with one decision: suppress the snoop, send it to the page's owner, or broadcast it. The block is built at two levels. The partition `sf_bank` holds one bank of 2,048 page entries in four 256x64 tag RAMs and a 64x64 LRU RAM, and is hardened once and placed eight times in `sf_top`, which holds the port FIFOs, page hash, crossbars and the register ring.
 
-![sf_top placed](doc/images/sf_top_place.png)
+![sf_top routed](doc/images/sf_top_final.png)
 
-The picture is the top after placement (run top-place-1 in `runs/runs.csv`), with the eight partitions in two rows and the top's own cells along the spine between them. The placed partition alone is in `doc/images/sf_bank_place.png`.
+The picture is the routed top (run top-route-1 in `runs/runs.csv`, made by `make top-image`), with the eight partitions in two rows, the top's own logic and the crossbars in the spine between them, and the mesh ports' wires crossing the partitions on M7 to the north and south edges. Supply layers are hidden. The placed top and the placed partition are in `doc/images/sf_top_place.png` and `doc/images/sf_bank_place.png`.
 
 ## Status
 
