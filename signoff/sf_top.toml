@@ -43,6 +43,44 @@ names = ["req0_data[70]", "req0_data[71]", "req0_data[72]", "req0_data[73]", "re
          "req3_data[75]", "req3_data[76]", "req3_data[77]", "req3_data[78]", "req3_data[79]"]
 reason = "bits 79 to 70 of a request flit are reserved and never read, as the interface specification states"
 
+# crossings between clk_mesh, clk_ring and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.access_acknowledge", "u_ring_node.access_request"]
+reason = "the register access's four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_reset_control.u_ring_reset_sync.first_stage", "u_reset_control.u_ring_reset_sync.second_stage"]
+reason = "asserted asynchronously and released through its two-flop synchronizer; scan_mode bypasses it in test"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_mesh_n"]
+to = ["u_reset_control.u_mesh_reset_sync.first_stage", "u_reset_control.u_mesh_reset_sync.second_stage"]
+reason = "asserted asynchronously and released through its two-flop synchronizer; scan_mode bypasses it in test"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_control.mesh_reset_n", "u_reset_control.u_ring_reset_sync.second_stage"]
+reason = "each domain sees the other's reset through a synchronized status bit, which answers a ring access with the error flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_read_data"]
+to = ["u_ring_node.response_data"]
+reason = "the read data is held while the acknowledge is high and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write", "u_ring_node.access_data", "u_ring_node.access_address"]
+to = ["u_registers.write", "u_registers.data", "u_registers.address"]
+reason = "the access fields are held while the request is high and taken on the synchronized request"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sf_top.func.sdc"]
