@@ -19,3 +19,4 @@ bank-signoff-1,91cda79 (ECO at 40 ps),sf_bank,signoff,-20.6,-83.0,+8.8,0,2,4693.
 top-cts-1,91cda79,sf_top,cts,-284.1,-117800,-193.0,,,,top_route.rst
 top-grt-1,91cda79,sf_top,global route,,,,0,,,top_route.rst
 top-route-1,91cda79,sf_top,detailed route,,,,0,0,,top_route.rst
+top-signoff-1,46e4a04,sf_top,signoff,-432.9,-389600,-219.5,0,0,,signoff.rst

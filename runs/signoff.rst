@@ -65,4 +65,74 @@ run again alone after the change (bank-gatesim-2).
 Top
 ---
 
-See the top's section, added with its run.
+``signoff run signoff/sf_top.toml -j 8`` on the routed top (commit 46e4a04,
+run top-signoff-1), started at once after the GDS. These checks had reported
+when this record was written, 37 minutes in; drc, mutants and the project
+checks were still running.
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 116 s
+   FAIL  crossings    1 of 2 items passed, 200 s
+   FAIL  macros       6 of 7 items passed, 682 s
+           fail lef/sf_bank: 200 differences from the LEF that the layout was made with: the size, ...
+   FAIL  lvs          1 of 3 items passed, 761 s
+           fail gds/cells: 8 cells differ between the GDS and the database: u_bank4 (sf_bank) is not at
+           its place in the GDS, ...
+   FAIL  electrical   7 of 13 items passed, 950 s
+           fail slew/func/SS: 588 pins over; worst output673/A 0.9116 ns (at most 0.32)
+   FAIL  slack        23 of 33 items passed, 955 s
+           fail setup/func/SS: -0.43286 ns (at least 0), g_port[2].u_fifo/head_empty$_SDFFE_PN1P_/QN to
+           u_bank0/req_data[15]; 3004 of 16534 endpoints miss, by 389.6 ns in all
+           fail hold/func/SS: -0.21947 ns (at least 0), g_port[3].u_fifo/window_fields[215]$_DFF_P_/QN to
+           g_port[3].u_fifo/slot_fields[431]$_DFF_P_/SI; 2055 of 16503 endpoints miss
+           fail hold/shift/SS: -0.53755 ns (at least 0), u_ring_node/access_data[3]$_DFFE_PP_/QN to
+           u_registers/data[3]$_DFF_P_/D; 2081 of 16522 endpoints miss
+   FAIL  ir           0 of 2 items passed, 1290 s
+           fail drop/VDD: 10.268 % (at most 2), 71.9 mV at clkbuf_5_27__f_clk_mesh_regs (353.16, 164.97)
+           fail drop/VSS: 2.651 % (at most 2), 18.6 mV at u_bank1 (213.624, 220.05)
+
+Passed: lock, size, placement, design, grid, equiv, bench, coverage, rtl,
+power (each partition counted at the 41.5 mW of its own run), parasitics,
+gatesim, corners and routing (no router marker).
+
+The structure and crossings failures were missing entries: the constant and
+unread flit bits that the interface fixes, and the clock and reset crossings.
+With those listed in the top's configuration, a run of the two checks alone
+passed (7 of 7 and 8 of 8 items, run top-logic-2).
+
+The setup and hold misses are those of the tree stage, made worse by routing
+without repair (see the record of the top from placement to GDS), and the
+slew misses are long wires to the output port buffers and scan links that no
+repair after global routing touched. Hold in shift mode also fails on the
+ring-to-mesh access fields, whose hold is false only in the functional mode.
+
+The macro and LVS failures share one cause. The top was placed with the
+placed partition's abstract (129.168 by 109.89 um) and signed off with the
+routed one's, which ``write_abstract_lef`` wrote at 128.736 by 110.16 um.
+The four mirrored partitions of the south row are then placed 0.27 um apart
+in the GDS and the database. The abstract must keep the die's outline, and
+the top must be placed with the views it is signed off with.
+
+The top's VDD drop of 10.3% at a clock buffer of the spine, against 2.7% on
+VSS, points at the top's grid in the spine rather than its bumps, and is
+open.
+
+Top's own checks
+----------------
+
+.. code-block:: text
+
+   SLVT SHARE PASS: 23.67% of standard cells, limit 35%
+   HOLD BUFFER SHARE PASS: 0.00% of standard-cell area, under 8%
+   CHANNEL WIDTH PASS: widest channel 11.664 um, limit 12 um
+   chain 0 (scan_in[0] to scan_out[0]) PASS: 7007 flops on clk_mesh, inverting, ...
+   chain 8 (scan_in[8] to scan_out[8]) PASS: 133 flops on clk_ring, inverting, ...
+   SCAN SHIFT PASS
+
+The hold-buffer share is zero because this pass made no hold repair at the
+top. The scan shift simulation flushed all nine chains of the routed top
+through the partitions' netlists in 880 s. Chain 8 holds the 133
+``clk_ring`` registers and is the only chain of its domain. The top's flat
+timing and its insertion and skew through the hierarchy were not run (about
+35 minutes and 24 GB a session, nine sessions).
