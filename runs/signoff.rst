@@ -67,8 +67,8 @@ Top
 
 ``signoff run signoff/sf_top.toml -j 8`` on the routed top (commit 46e4a04,
 run top-signoff-1), started at once after the GDS. These checks had reported
-when this record was written, 37 minutes in; drc, mutants and the project
-checks were still running.
+when this record was written, 47 minutes in; drc, mutants and the project
+checks were still running, and their results are not recorded here.
 
 .. code-block:: text
 
@@ -92,9 +92,24 @@ checks were still running.
            fail drop/VDD: 10.268 % (at most 2), 71.9 mV at clkbuf_5_27__f_clk_mesh_regs (353.16, 164.97)
            fail drop/VSS: 2.651 % (at most 2), 18.6 mV at u_bank1 (213.624, 220.05)
 
+Later in the same run:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 16 items passed, 2357 s
+           fail port_skew/func/SS/clk_mesh: 0.12284 ns (at most 0.05), g_snoop[3].u_snoop/snoop_data[42]$_DFF_P_/CLK
+           at 0.7877, mean 0.6648; 32 of 616 port registers over
+           fail slew/func/TT: 163.53 ps (at most 60), g_snoop[0].u_snoop/snoop_data[1]$_DFF_P_/CLK; 1 of 7868 pins over
+
+The top's registers have a mean clock arrival of 665 ps at the slow corner,
+since the tree holds them back to the partitions' largest insertion, which
+is above the 595 ps cap through the hierarchy on its own. The snoop ports'
+output registers spread 123 ps around that mean against the 50 ps allowed.
+Both follow from the tree being balanced to the partitions' largest latency.
+
 Passed: lock, size, placement, design, grid, equiv, bench, coverage, rtl,
 power (each partition counted at the 41.5 mW of its own run), parasitics,
-gatesim, corners and routing (no router marker).
+gatesim, corners, routing (no router marker), constrained, exceptions and sdc.
 
 The structure and crossings failures were missing entries: the constant and
 unread flit bits that the interface fixes, and the clock and reset crossings.
