@@ -24,7 +24,7 @@ The design is not signed off. Both levels are written at full size, pass the ben
 | die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um | top-place-4 |
 | SLVT share of cells | at most 35% | 27.5% of the partition's final cells, 23.7% of the top's | bank-signoff-1, top-signoff-1 |
 | hold buffers | under 8% of cell area | 6.2% of the partition's final cell area, 0% at the top (no hold repair made) | bank-signoff-1, top-signoff-1 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: insertion 301.5 ps, skew 82.5 ps | bank-signoff-1 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: insertion 301.5 ps, skew 82.5 ps. The top's registers sit at 665 ps mean arrival, over the cap, since the top's tree is balanced to the partitions' largest insertion | bank-signoff-1, top-signoff-1 |
 | scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-signoff-1 |
 | static IR drop | 3% a rail (1% partition, 2% top) | partition 0.557%, top 10.3% (VDD) | bank-signoff-1, top-signoff-1 |
 | RC correlation, stage margins | within 10%, margins held | not yet measured | |
