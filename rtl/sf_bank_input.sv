@@ -25,8 +25,10 @@ module sf_bank_input
   logic                        from_queue;
   logic                        enqueue;
   logic                        took;
+  logic                        queue_full;
 
   assign queue_empty = count == 0;
+  assign queue_full = count[SLOT_BITS];
   assign load = !request_valid || admit;
   assign direct = load && queue_empty;
   assign from_queue = load && !queue_empty;
@@ -34,11 +36,15 @@ module sf_bank_input
   assign took = from_queue || (direct && req_valid);
 
   // queue slots
+  // The free slot at the tail takes the request pins every cycle, and only an
+  // enqueue advances the tail. The clock gates then see registers alone, because
+  // their clock runs well ahead of the registers' and the request pins and the
+  // B1 hold arrive late in the cycle.
   for (genvar i = 0; i < BANK_INPUT_DEPTH; i++) begin : g_slot
     logic slot_write;
     logic slot_clock;
 
-    assign slot_write = enqueue && tail == SLOT_BITS'(i);
+    assign slot_write = !queue_full && tail == SLOT_BITS'(i);
 
     sf_clock_gate u_gate (
       .clock(clock),
@@ -69,11 +75,13 @@ module sf_bank_input
   end
 
   // b1 register
+  // Loaded whenever B1 can load, valid or not, so that the request pins stay off
+  // the gate's enable. Every reader of the register qualifies it by request_valid.
   logic request_clock;
 
   sf_clock_gate u_request_gate (
     .clock(clock),
-    .enable(from_queue || (direct && req_valid)),
+    .enable(load),
     .test_enable(scan_enable),
     .gated_clock(request_clock)
   );
