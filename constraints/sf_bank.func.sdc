@@ -26,8 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_mesh]
 
 # requests from the spine
+# The top's cycle 1 runs from the port FIFO through arbitration and the crossbar to this pin, and takes
+# about 880 ps once placed, so the bank keeps only its pin wire and the capture flop.
 set request_inputs [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -max 600 $request_inputs
+set_input_delay {*}$outside -max 800 $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 set_output_delay {*}$outside -max 500 [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]

@@ -259,10 +259,21 @@ Clock plan
 ----------
 
 ``clk_mesh`` enters the west edge at the southwest corner, where the chip's
-clock spine ends. A trunk on M6 and M7 runs from there to the centre of the
-die, and a balanced tree from the centre reaches the eight partition clock
-pins and the top's own registers. Inside each partition a tree of its own
-reaches the partition's registers and macros.
+clock spine ends. A trunk of large buffers, about 100 um apart, runs from
+there up the west edge and along the spine to the centre of the eight
+partition clock pins, which is also the spine's centre. The tree builder
+grows the top's own tree from the trunk's end. The partition clock pins are
+kept off that tree and get branches of their own from the trunk's end: one
+to the middle of each half of the spine, a buffer there for each of its two
+columns of partitions, and one net from each column buffer to its north and
+south pin. Inside each partition a tree of its own reaches the partition's
+registers and macros.
+
+The two sides are then balanced on the partitions' mean register latency,
+which the partition's abstract states, rather than on its latest sink, which
+is a RAM clock. A chain of buffers at the trunk's end delays whichever side
+arrives early, until the top's registers and the partitions' registers meet
+within about 12 ps on average at the slow corner.
 
 ===========================================  =========
 segment, slow corner                         budget
@@ -318,10 +329,10 @@ Minimum delays are 0 ps throughout.
      - left to the bank
    * - ``req_valid``, ``req_data``
      - in
-     - 600 ps
-     - clock to output 70, page hash 60, FIFO bypass and issue window 60,
-       arbitration 60, crossbar 50, 300 um of wire 300
-     - 370 ps
+     - 800 ps
+     - clock to output 70, page hash, FIFO bypass, issue window,
+       arbitration and crossbar 500, 300 um of wire 300
+     - 170 ps
    * - ``cmp_valid``, ``cmp_entry``, ``dec_credit``, ``cfg_inject``,
        ``rst_n``
      - in
@@ -350,7 +361,13 @@ The last column is what is left of the 1,000 ps cycle after the budget and
 the 30 ps of setup uncertainty. Every port has 5 ns each way in ``shift``.
 The scan ports carry no data in ``func``, but the scan flop's SI arc has no
 condition, so ``scan_en`` held low still times them into the chain's first
-flop. They are given functional budgets there rather than an exception. The 300 um of wire reaches from the spine's
+flop. They are given functional budgets there rather than an exception.
+
+The request inputs were first given 600 ps, from estimates of about 60 ps for
+each step of the top's cycle 1. Once the top was placed, that cycle took about
+880 ps from the port FIFO's register to the partition pin at the slow corner
+(the record of the top's clock tree), so the partition keeps 170 ps, enough
+for its pin wire and the capture flop of its input queue or B1 register. The 300 um of wire reaches from the spine's
 centre to the pins of bank 0, 3, 4 or 7, the farthest banks. The inputs at
 350 ps are driven from top registers near the spine's centre. The event
 pulses are captured in a register of the top beside each bank on the spine,

@@ -1,4 +1,4 @@
-BANK_THREADS := 6
+BANK_THREADS := 8
 BANK_WORK := build/sf_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/sf_bank/base
 BANK_REPORTS := $(BANK_WORK)/reports/asap7/sf_bank/base
@@ -7,7 +7,7 @@ BANK_FLOW := OMP_NUM_THREADS=$(BANK_THREADS) $(MAKE) --no-print-directory -f $(F
   DESIGN_CONFIG=flow/sf_bank/config.mk WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_THREADS)
 TECH_DIR := build/tech
 
-.PHONY: bank-base-timing bank-eco tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-check bank-image bank-early bank-ci bank-ci-checks \
+.PHONY: bank-base-timing bank-eco tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-abstract-place bank-check bank-image bank-early bank-ci bank-ci-checks \
   bank-cts bank-route bank-finish bank-stages bank-signoff
 
 # technology set-up
@@ -91,18 +91,26 @@ bank-image: bank-place
 	  openroad -no_init -threads $(BANK_THREADS) -exit flow/sf_bank/place_image.tcl > $(BANK_LOGS)/place_image.log 2>&1
 	test -s $(BANK_WORK)/place.png
 
-# abstract for the top, one session a corner, from the routed partition unless CI asks for the placed one
-BANK_ABSTRACT_STAGE ?= final
-BANK_ABSTRACT_ODB = $(if $(filter place,$(BANK_ABSTRACT_STAGE)),3_place.odb,6_final.odb)
-BANK_ABSTRACT_RUN = $(BANK_FLOW) $(if $(filter place,$(BANK_ABSTRACT_STAGE)),,FLOW_VARIANT=eco) run RUN_SCRIPT=flow/sf_bank/abstract.tcl ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract \
-  ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) ABSTRACT_ODB=$(BANK_ABSTRACT_ODB)
+# abstracts for the top, one session a corner
+# The top is placed against the placed partition's abstract, so that both levels place side by side,
+# and reads the routed partition's abstract, after its ECO, from the clock tree on.
+BANK_ABSTRACT_RUN = $(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl
 
-bank-abstract: $(if $(filter place,$(BANK_ABSTRACT_STAGE)),bank-place,bank-eco)
-	mkdir -p $(BANK_WORK)/abstract
-	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/sf_bank.abstract.sdc
-	$(BANK_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(BANK_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
-	$(BANK_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
+bank-abstract-place: bank-place
+	mkdir -p $(BANK_WORK)/abstract/place
+	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/place/sf_bank.abstract.sdc
+	for corner in slow fast typical; do \
+	  $(BANK_ABSTRACT_RUN) ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract/place ABSTRACT_STAGE=place \
+	    ABSTRACT_ODB=3_place.odb RUN_LOG_NAME_STEM=abstract_place_$$corner CORNERS=$$corner || exit 1; \
+	done
+
+bank-abstract: bank-eco
+	mkdir -p $(BANK_WORK)/abstract/final
+	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/final/sf_bank.abstract.sdc
+	for corner in slow fast typical; do \
+	  $(BANK_ABSTRACT_RUN) FLOW_VARIANT=eco ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract/final ABSTRACT_STAGE=final \
+	    ABSTRACT_ODB=6_final.odb RUN_LOG_NAME_STEM=abstract_final_$$corner CORNERS=$$corner || exit 1; \
+	done
 
 # checks
 bank-check: bank-place

@@ -37,10 +37,10 @@ LRU RAM write clock inverted (top)       a same-set lookup is held until the wri
                                          less than a cycle
 counter bit 27 stuck at 0 (top)          needs 2^27 events, and counters can only be cleared
 LRU write on a bad-way broadcast         the set allocates nothing until ``rst_mesh_n``,
-(top 103, bank 98)                       which also clears the LRU
+(top 104, bank 98)                       which also clears the LRU
 snoop port 2's round-robin pointer       changes only the order between banks on a port,
-(top 108)                                which the specification leaves free
-tag RAM read enable (bank 105)           the wrapper drives the macro's enable with read or
+(top 109)                                which the specification leaves free
+tag RAM read enable (bank 106)           the wrapper drives the macro's enable with read or
                                          write, so only the wrapper's assertion changes
 wait bit 22 not cleared (bank 26)        shows only when entry 22 completes in the exact
                                          cycle that a flush of its set leaves the lookup
@@ -48,3 +48,8 @@ wait bit 22 not cleared (bank 26)        shows only when entry 22 completes in t
 
 The last one is reachable by a directed test and is left as a known gap of
 the bench. Coverage and gate-level runs were not made.
+
+After the partition's input stage was changed at 2d33995, the draws gave the
+same counts (28 of 30 and 17 of 20 at the top, 29 of 30 and 18 of 20 in the
+partition) and the same survivors. Only the numbers of three of them moved,
+since the draw counts the changed file's logic too.

@@ -52,7 +52,7 @@ if { [llength $leaves] == 0 } {
 # leaf buffer, so the RAM is clocked with the registers and no leaf net is stretched out to a macro.
 set ram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set core [$block getCoreArea]
-foreach pin $::ram_clock_pins {
+foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set box [$iterm getBBox]

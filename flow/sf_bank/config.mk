@@ -76,7 +76,7 @@ export SCAN_ORDER_BAND = 2.7
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # clock tree
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/sf_bank/ram_clock_detach.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/macro_clock_detach.tcl
 # Without -apply_ndr none, repair_timing after the tree can stop with ODB-0445.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
