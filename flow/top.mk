@@ -1,31 +1,32 @@
 TOP_WORK = $(CURDIR)/build/sf_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sf_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sf_top/base
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/sf_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_THREADS) OMP_NUM_THREADS=$(TOP_THREADS)
+TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/place
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
   top-cts top-route top-finish top-image top-signoff
 
-# the top reads the placed partition's abstract
-top-synth: bank-abstract
-	$(TOP_ORFS) synth
+# the top is placed against the placed partition's abstract
+top-synth: bank-abstract-place
+	$(TOP_PLACE_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	# The cap is held on the placed database (make check-slvt-top); here the share is only reported.
 	python3 flow/tech/vt_share.py $(TOP_RESULTS)/1_synth.v --max-slvt 100
 
 top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+	$(TOP_PLACE_ORFS) floorplan
 
 top-place: top-floorplan
-	$(TOP_ORFS) place
+	$(TOP_PLACE_ORFS) place
 
 top-place-report: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/place_report.tcl RUN_LOG_NAME_STEM=3_report
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run \
+	$(TOP_PLACE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/place_report.tcl RUN_LOG_NAME_STEM=3_report
+	QT_QPA_PLATFORM=offscreen $(TOP_PLACE_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/sf_top/place_picture.tcl \
 		RUN_LOG_NAME_STEM=3_picture \
 		OPENROAD_CMD="openroad -gui -exit -no_init -threads 4"
@@ -33,8 +34,8 @@ top-place-report: top-place
 top-check-floorplan: top-place
 	openroad -python -exit flow/sf_top/check_floorplan.py $(TOP_RESULTS)/3_place.odb flow/sf_top/config.mk
 
-# clock tree, routing and the final database with its GDS
-top-cts: top-place
+# clock tree, routing and the final database with its GDS, on the routed partition's abstract
+top-cts: top-place bank-abstract
 	$(TOP_ORFS) cts
 
 top-route: top-cts
@@ -54,7 +55,7 @@ top-signoff: top-finish
 	signoff run signoff/sf_top.toml -j $(TOP_THREADS) --out build/signoff/sf_top.full
 
 top-early: top-place
-	signoff run -j 4 signoff/sf_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/sf_top.early
+	signoff run -j 4 signoff/sf_top.toml -D abstract=place --early $(TOP_RESULTS)/3_place.odb --out build/signoff/sf_top.early
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/floorplan

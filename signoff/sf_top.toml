@@ -3,6 +3,10 @@ design = "designs/sf_top.json"
 # the top reads eight partitions flat in some checks, so every tool gets three times its time
 patience = 3
 
+# the routed partition's abstract, or the placed one's for the early check of the placed top
+[vars]
+abstract = "final"
+
 [files]
 synth = "build/sf_top/results/asap7/sf_top/base/1_synth.v"
 odb = "build/sf_top/results/asap7/sf_top/base/6_final.odb"
@@ -91,9 +95,9 @@ sdc = ["constraints/sf_top.shift.sdc"]
 
 [[macro]]
 name = "sf_bank"
-lef = "build/sf_bank/abstract/sf_bank.lef"
+lef = "build/sf_bank/abstract/$abstract/sf_bank.lef"
 gds = "build/sf_bank/results/asap7/sf_bank/eco/6_final.gds"
-lib = { slow = "build/sf_bank/abstract/sf_bank_slow.lib", typical = "build/sf_bank/abstract/sf_bank_typical.lib", fast = "build/sf_bank/abstract/sf_bank_fast.lib" }
+lib = { slow = "build/sf_bank/abstract/$abstract/sf_bank_slow.lib", typical = "build/sf_bank/abstract/$abstract/sf_bank_typical.lib", fast = "build/sf_bank/abstract/$abstract/sf_bank_fast.lib" }
 
 # scan ports take the mesh ports' budgets in the functional mode
 [[timing.port]]

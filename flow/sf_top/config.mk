@@ -6,7 +6,7 @@ export DESIGN_NAME = sf_top
 export DESIGN_NICKNAME = sf_top
 
 # partition abstract
-BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/sf_bank/abstract
+export BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/sf_bank/abstract/final
 export BANK_LEF = $(BANK_ABSTRACT)/sf_bank.lef
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/sf_bank_slow.lib
@@ -73,30 +73,23 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
-# The tree builder reads each partition's clock insertion from its Liberty view and balances the
-# top's registers against it, so the top is clocked at the partitions' mean arrival.
+# The partition clock pins come off clk_mesh before the tree, since the tree builder would balance the
+# top's registers against the partitions' latest sink (a RAM clock) and put the top's clock gates on the
+# partitions' tree. A trunk is drawn from the port to the spine's centre, the tree is built from its end,
+# and the partitions get their own branches after, balanced to their mean register latency.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/bank_clock.tcl
 export FUNC_SDC = $(TOP_SDC)
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/sf_top.shift.sdc
-# The requests into the partitions miss by up to 284 ps once the tree is built, because the partition
-# takes them on clock-gate enables whose clock comes 130 ps before its registers', and the tree holds the
-# partition pins back by its largest insertion. No sizing recovers that, and a repair across 2,159 endpoints
-# ran for hours, so the tree's setup repair is left out until the partition's input stage is changed.
-export CTS_SETUP_REPAIR = 0
-# Hold repair after the tree found 167 ps of hold misses on the scan links between the top's own registers,
-# where the tree leaves up to about 200 ps between neighbours in a chain, and had added 574 buffers after
-# 500 iterations. It is left out until the tree is balanced, and the misses stand in the sign-off run.
-export CTS_HOLD_REPAIR = 0
+export CTS_SETUP_REPAIR = 1
+export CTS_HOLD_REPAIR = 1
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# For the same reason the repair after global routing is left out at the top, so its hold and slew
-# repairs are those made after the tree and at placement.
-export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_buffer.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
 include $(PROJECT_ROOT)/flow/common/fill.mk

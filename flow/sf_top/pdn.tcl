@@ -20,8 +20,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions join the M7 straps from their M6 supply pins
+# The rails of the rows next to a partition lie on the rows' halo line. With the grid's halo there too,
+# those rails lost their vias to M7 along the partition's whole width, which gave 10% of drop in the
+# spine's edge rows, so the grid's halo is drawn half as deep.
+set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells sf_bank \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$::env(MACRO_ROWS_HALO_X) $halo_y $::env(MACRO_ROWS_HALO_X) $halo_y"
 
 # pdngen packs V6 cuts 34 nm apart and the deck wants 45 nm
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
