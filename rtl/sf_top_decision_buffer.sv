@@ -131,6 +131,9 @@ module sf_top_decision_buffer
   end
 
   // slot storage
+  // The first free slot takes the partition's decision outputs every cycle, and only a push marks it
+  // occupied. The clock gates then see registers alone, because their clock runs well ahead of the
+  // registers' and the partition's outputs arrive late in the cycle.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic                          gated_clock;
     logic [PORTS-1:0]              port_held;
@@ -138,7 +141,7 @@ module sf_top_decision_buffer
 
     sf_clock_gate u_gate (
       .clock       (clock),
-      .enable      (write[i]),
+      .enable      (free_first[i]),
       .test_enable (scan_en),
       .gated_clock (gated_clock)
     );

@@ -94,25 +94,32 @@ module sf_top_port_fifo
   end
 
   // slot storage
+  // A slot's clock runs while it or the slot below it is occupied, the only slots that a push or a
+  // shift can load, and the load itself selects the flops' input. The clock gates then see registers
+  // alone, because their clock runs well ahead of the registers' and the arbiters' accepts arrive late.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic gated_clock;
 
     sf_clock_gate u_gate (
       .clock       (clock),
-      .enable      (load[i]),
+      .enable      (occupied_before[i]),
       .test_enable (scan_en),
       .gated_clock (gated_clock)
     );
 
     if (i == DEPTH - 1) begin : g_last
       always_ff @(posedge gated_clock) begin
-        slot_bank[i] <= request_bank;
-        slot_fields[i] <= request_fields;
+        if (load[i]) begin
+          slot_bank[i] <= request_bank;
+          slot_fields[i] <= request_fields;
+        end
       end
     end else begin : g_inner
       always_ff @(posedge gated_clock) begin
-        slot_bank[i] <= write[i] ? request_bank : slot_bank[i + 1];
-        slot_fields[i] <= write[i] ? request_fields : slot_fields[i + 1];
+        if (load[i]) begin
+          slot_bank[i] <= write[i] ? request_bank : slot_bank[i + 1];
+          slot_fields[i] <= write[i] ? request_fields : slot_fields[i + 1];
+        end
       end
     end
   end
