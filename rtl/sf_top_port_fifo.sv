@@ -97,15 +97,20 @@ module sf_top_port_fifo
   // A slot's clock runs while it or the slot below it is occupied, the only slots that a push or a
   // shift can load, and the load itself selects the flops' input. The clock gates then see registers
   // alone, because their clock runs well ahead of the registers' and the arbiters' accepts arrive late.
+  // The head slot can be loaded in any cycle, so it takes the ungated clock.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic gated_clock;
 
-    sf_clock_gate u_gate (
-      .clock       (clock),
-      .enable      (occupied_before[i]),
-      .test_enable (scan_en),
-      .gated_clock (gated_clock)
-    );
+    if (i == 0) begin : g_head
+      assign gated_clock = clock;
+    end else begin : g_gated
+      sf_clock_gate u_gate (
+        .clock       (clock),
+        .enable      (occupied_before[i]),
+        .test_enable (scan_en),
+        .gated_clock (gated_clock)
+      );
+    end
 
     if (i == DEPTH - 1) begin : g_last
       always_ff @(posedge gated_clock) begin
