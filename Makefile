@@ -11,12 +11,13 @@ all: bank-place top-place
 
 # Both levels to GDS, ECO included, sign-off at each level and the project's own target checks. With -k
 # every check runs and each failure is listed, since the failures of this run are the next work.
-SIGNOFF_TARGETS := bank-signoff top-signoff own-checks check-scan-bank check-scan-top check-scan-fault timing-checks
+SIGNOFF_TARGETS := bank-signoff top-signoff own-checks check-scan-bank check-scan-top check-scan-fault timing-checks \
+  check-rc-bank check-rc-top check-rc-fault
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_TARGETS)
 
-include $(wildcard flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/checks.mk scripts/scan.mk scripts/timing.mk)
+include $(wildcard flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/checks.mk scripts/scan.mk scripts/timing.mk scripts/rc.mk)
 
 # tools the checks need beyond the machine's image
 ci-install:

@@ -7,7 +7,7 @@ BANK_FLOW := OMP_NUM_THREADS=$(BANK_THREADS) $(MAKE) --no-print-directory -f $(F
   DESIGN_CONFIG=flow/sf_bank/config.mk WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_THREADS)
 TECH_DIR := build/tech
 
-.PHONY: bank-base-timing bank-eco tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-abstract-place bank-check bank-image bank-early bank-ci bank-ci-checks \
+.PHONY: bank-base-timing bank-eco tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-abstract-place bank-abstract-route bank-check bank-image bank-early bank-ci bank-ci-checks \
   bank-cts bank-route bank-finish bank-stages bank-signoff
 
 # technology set-up
@@ -75,7 +75,7 @@ bank-eco: bank-base-timing
 	mkdir -p $(BANK_WORK)/results/asap7/sf_bank/eco
 	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SPEF_DIR=$(abspath $(BANK_ECO_SPEF)) \
-	  ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10 ECO_ROUTE_ITERATIONS=10
+	  ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10 ECO_ROUTE_ITERATIONS=20
 	$(BANK_ECO_FLOW) do-finish
 	$(BANK_ECO_FLOW) do-gds
 
@@ -92,25 +92,28 @@ bank-image: bank-place
 	test -s $(BANK_WORK)/place.png
 
 # abstracts for the top, one session a corner
-# The top is placed against the placed partition's abstract, so that both levels place side by side,
-# and reads the routed partition's abstract, after its ECO, from the clock tree on.
+# The top is placed against the routed partition's abstract from before its ECO, and reads the one
+# from after the ECO from its clock tree on. The placed partition's abstract serves CI's early check.
 BANK_ABSTRACT_RUN = $(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl
 
-bank-abstract-place: bank-place
-	mkdir -p $(BANK_WORK)/abstract/place
-	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/place/sf_bank.abstract.sdc
+# $(call write_abstract,name,stage,database,flow settings)
+define write_abstract
+	mkdir -p $(BANK_WORK)/abstract/$(1)
+	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/$(1)/sf_bank.abstract.sdc
 	for corner in slow fast typical; do \
-	  $(BANK_ABSTRACT_RUN) ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract/place ABSTRACT_STAGE=place \
-	    ABSTRACT_ODB=3_place.odb RUN_LOG_NAME_STEM=abstract_place_$$corner CORNERS=$$corner || exit 1; \
+	  $(BANK_ABSTRACT_RUN) $(4) ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract/$(1) ABSTRACT_STAGE=$(2) \
+	    ABSTRACT_ODB=$(3) RUN_LOG_NAME_STEM=abstract_$(1)_$$corner CORNERS=$$corner || exit 1; \
 	done
+endef
+
+bank-abstract-route: bank-finish
+	$(call write_abstract,route,final,6_final.odb,)
+
+bank-abstract-place: bank-place
+	$(call write_abstract,place,place,3_place.odb,)
 
 bank-abstract: bank-eco
-	mkdir -p $(BANK_WORK)/abstract/final
-	grep -v set_driving_cell constraints/sf_bank.func.sdc > $(BANK_WORK)/abstract/final/sf_bank.abstract.sdc
-	for corner in slow fast typical; do \
-	  $(BANK_ABSTRACT_RUN) FLOW_VARIANT=eco ABSTRACT_DIR=$(abspath $(BANK_WORK))/abstract/final ABSTRACT_STAGE=final \
-	    ABSTRACT_ODB=6_final.odb RUN_LOG_NAME_STEM=abstract_final_$$corner CORNERS=$$corner || exit 1; \
-	done
+	$(call write_abstract,final,final,6_final.odb,FLOW_VARIANT=eco)
 
 # checks
 bank-check: bank-place

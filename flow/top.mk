@@ -6,13 +6,14 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/sf_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_THREADS) OMP_NUM_THREADS=$(TOP_THREADS)
-TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/place
+# the partition's abstract that the top is placed against, route or place
+TOP_PLACE_ABSTRACT ?= route
+TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/$(TOP_PLACE_ABSTRACT)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-route top-finish top-image top-signoff
+  top-cts top-route top-finish top-image top-signoff handoff
 
-# the top is placed against the placed partition's abstract
-top-synth: bank-abstract-place
+top-synth: bank-abstract-$(TOP_PLACE_ABSTRACT)
 	$(TOP_PLACE_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	# The cap is held on the placed database (make check-slvt-top); here the share is only reported.
@@ -55,7 +56,22 @@ top-signoff: top-finish
 	signoff run signoff/sf_top.toml -j $(TOP_THREADS) --out build/signoff/sf_top.full
 
 top-early: top-place
-	signoff run -j 4 signoff/sf_top.toml -D abstract=place --early $(TOP_RESULTS)/3_place.odb --out build/signoff/sf_top.early
+	signoff run -j 4 signoff/sf_top.toml -D abstract=$(TOP_PLACE_ABSTRACT) --early $(TOP_RESULTS)/3_place.odb --out build/signoff/sf_top.early
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/floorplan
+
+# hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints
+HANDOFF = build/handoff
+TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
+
+handoff: top-finish bank-abstract
+	mkdir -p $(HANDOFF)/sf_bank $(HANDOFF)/sf_top
+	cp build/sf_bank/results/asap7/sf_bank/eco/6_final.gds build/sf_bank/results/asap7/sf_bank/eco/6_final.v \
+	  build/sf_bank/results/asap7/sf_bank/eco/6_final.spef build/sf_bank/abstract/final/sf_bank.lef \
+	  build/sf_bank/abstract/final/sf_bank_*.lib constraints/sf_bank.*.sdc $(HANDOFF)/sf_bank/
+	grep -v set_driving_cell constraints/sf_top.func.sdc > $(HANDOFF)/sf_top/sf_top.view.sdc
+	for corner in slow fast typical; do \
+	  $(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=view_$$corner CORNERS=$$corner || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef constraints/sf_top.*.sdc $(HANDOFF)/sf_top/

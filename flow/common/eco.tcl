@@ -82,6 +82,51 @@ dict for {name items} $after {
   incr rerouted
 }
 
+# Nets of the cells beside a new, resized or moved cell are taken again too. Their kept wires can leave
+# a pin with no access point beside the changed cell (DRT-1231), on a net that was not touched.
+set changed {}
+set buckets [dict create]
+set bucket_size [expr { 5 * [$block getDbUnitsPerMicron] }]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict lappend buckets "[expr { $x / $bucket_size }] [expr { $y / $bucket_size }]" $inst
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName] } {
+    lappend changed $inst
+  }
+}
+set halo [expr { [$block getDbUnitsPerMicron] / 2 }]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set left [expr { [$box xMin] - $halo }]
+  set right [expr { [$box xMax] + $halo }]
+  set bottom [expr { [$box yMin] - $halo }]
+  set top [expr { [$box yMax] + $halo }]
+  for { set bx [expr { $left / $bucket_size - 1 }] } { $bx <= $right / $bucket_size } { incr bx } {
+    for { set by [expr { $bottom / $bucket_size - 1 }] } { $by <= $top / $bucket_size } { incr by } {
+      if { ![dict exists $buckets "$bx $by"] } {
+        continue
+      }
+      foreach other [dict get $buckets "$bx $by"] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] < $left || [$other_box xMin] > $right || [$other_box yMax] < $bottom || [$other_box yMin] > $top } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net getWire] == "NULL" } {
+            continue
+          }
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+utl::info FLW 962 "[llength $changed] cells changed, [expr { $neighbours }] nets beside them taken again"
+
 # Nets with a marker left by the router are taken again from scratch, with fresh pin access.
 set report [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
 foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {

@@ -16,34 +16,10 @@ if { $::env(ABSTRACT_STAGE) == "final" } {
   estimate_parasitics -placement
 }
 
-# write_timing_model counts source latency into every arc
-set_clock_latency -source 0 [all_clocks]
+source $::env(PROJECT_DIR)/flow/common/timing_view.tcl
 set corner [lindex $::env(CORNERS) 0]
-set view $abstract_dir/sf_bank_$corner.lib
-write_timing_model -scene $corner $view
+write_view $abstract_dir/sf_bank_$corner.lib $corner clk_mesh
 
-# clock pin load
-# The model gives clk_mesh 1.17 pF at the slow corner and 1.34 pF at the fast one, where the routed
-# port drives two buffers and 6 fF in all. The top's tree and its sign-off take the pin's load from
-# this view, so the pin's capacitance is set to the port net's own total.
-sta::with_output_to_variable net_report { report_net -digits 4 clk_mesh }
-if { ![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $net_report -> clock_load] } {
-  utl::error FLW 942 "report_net gives no total capacitance for clk_mesh"
-}
-set view_file [open $view]
-set view_text [read $view_file]
-close $view_file
-set pin_start [string first {pin("clk_mesh")} $view_text]
-set cap_start [string first "capacitance :" $view_text $pin_start]
-set cap_end [string first ";" $view_text $cap_start]
-if { $pin_start < 0 || $cap_start < 0 || $cap_end < 0 } {
-  utl::error FLW 943 "no capacitance for clk_mesh in $view"
-}
-set view_text [string replace $view_text $cap_start $cap_end "capacitance : $clock_load;"]
-set view_file [open $view w]
-puts -nonewline $view_file $view_text
-close $view_file
-utl::info FLW 944 "clk_mesh capacitance set to $clock_load fF"
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/sf_bank.lef
 }

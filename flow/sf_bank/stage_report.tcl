@@ -14,6 +14,9 @@ if { $stage == "final" } {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
 } elseif { $stage == "route" } {
+  # A database read back holds no global route to estimate from, so it is routed again as the flow did.
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -56,6 +56,7 @@ proc latency_gap { top_registers bank_clock_pins bank_register_latency } {
 }
 
 set top_registers {}
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
   if { [[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
@@ -67,7 +68,14 @@ foreach pin [all_registers -clock_pins] {
   if { [regexp {^ICG} [get_name [$inst liberty_cell]]] } {
     continue
   }
+  if { abs([get_property $pin arrival_max_rise]) > 1e20 } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
   lappend top_registers $pin
+}
+if { [llength $unclocked] > 0 } {
+  utl::warn FLW 936 "[llength $unclocked] clk_mesh registers have no clock arrival, [lrange $unclocked 0 4]"
 }
 set bank_clock_pins [get_pins $bank_pins]
 
