@@ -557,6 +557,16 @@ given.
   completions for one entry in one cycle, the lowest port frees it. A stale
   completion after a reset therefore never frees a reused entry.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c82cb2f. The last changes before the freeze came
+from the first full pass at both levels: every clock gate takes its enable
+from registers only, since the gates are clocked about 100 ps ahead of the
+registers they feed, and enables that came from the other level's ports
+missed setup by up to 346 ps. A later change to the RTL needs a reason from a
+report, a review or a failing test, and its commit names it.
+
 Risks
 -----
 

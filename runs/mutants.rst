@@ -52,4 +52,6 @@ the bench. Coverage and gate-level runs were not made.
 After the partition's input stage was changed at 2d33995, the draws gave the
 same counts (28 of 30 and 17 of 20 at the top, 29 of 30 and 18 of 20 in the
 partition) and the same survivors. Only the numbers of three of them moved,
-since the draw counts the changed file's logic too.
+since the draw counts the changed file's logic too. The top's draw after the
+clock-gate changes at 782010a and c82cb2f gave 28 of 30 and 17 of 20 again,
+with the same survivors.

@@ -5,11 +5,11 @@ bank-place-3,0250cc2,sf_bank,place,+70.4,0,-2.8,0,,7185,bank_placement.rst
 top-place-1,6c8a74c,sf_top,place,-70.6,-3328,,0 (map),,116282,top_placement.rst
 bank-place-4,3b7bbe3 (scan stitched),sf_bank,place,+50.1,0,-2.3,0,,,bank_route.rst
 bank-cts-1,3b7bbe3,sf_bank,cts,+5.2,0,+10.0,,,,bank_route.rst
-bank-grt-1,3b7bbe3,sf_bank,global route,+0.0,0,+0.8,0,,,bank_route.rst
+bank-grt-1,3b7bbe3 (void: read no global-route wire),sf_bank,global route,+0.0,0,+0.8,0,,,bank_route.rst
 bank-final-1,3b7bbe3,sf_bank,signoff timing,-42.0,-987.1,-33.3,0,2,,bank_route.rst
 bank-place-5,8e2e0fa,sf_bank,place,-34.6,-1257.0,-2.0,,,,bank_route_2.rst
 bank-cts-2,8e2e0fa,sf_bank,cts,-1.6,-1.6,-1.0,,,,bank_route_2.rst
-bank-grt-2,8e2e0fa,sf_bank,global route,+0.0,0,+3.0,0,,,bank_route_2.rst
+bank-grt-2,8e2e0fa (void: read no global-route wire),sf_bank,global route,+0.0,0,+3.0,0,,,bank_route_2.rst
 bank-final-2,8e2e0fa,sf_bank,signoff timing,-44.0,,+2.2,0,2,,bank_route_2.rst
 top-place-2,af24950,sf_top,place,-105.4,-18290,,0 (map),,,top_placement_2.rst
 top-place-3,697881c,sf_top,place,-104.4,-14297,,0 (map),,,top_placement_2.rst
@@ -20,3 +20,17 @@ top-cts-1,91cda79,sf_top,cts,-284.1,-117800,-193.0,,,,top_route.rst
 top-grt-1,91cda79,sf_top,global route,,,,0,,,top_route.rst
 top-route-1,91cda79,sf_top,detailed route,,,,0,0,,top_route.rst
 top-signoff-1,46e4a04,sf_top,signoff,-432.9,-389600,-219.5,0,0,,signoff.rst
+bank-place-6,5452915,sf_bank,place,-15.2,-77.5,-2.2,0,,,bank_route_3.rst
+bank-cts-3,5452915,sf_bank,cts,-46.6,-346.7,+6.7,,,,bank_route_3.rst
+bank-grt-3,5452915,sf_bank,global route,-19.4,-82.6,-1.1,0,,,bank_route_3.rst
+bank-final-3,5452915,sf_bank,signoff timing,-73.6,-7049,+0.4,0,2,,bank_route_3.rst
+bank-eco-2,5452915 (ECO at 40 ps; stopped on DRT-1231 then 800 markers),sf_bank,eco,-15.8 (own estimate),,,,800,,bank_route_3.rst
+top-place-5,5928803 (placed partition's abstract),sf_top,place,+1.0,,,,,,top_clock_tree.rst
+top-cts-2,5928803 (trial; stopped in repair),sf_top,cts,-345.9,-91544,,,,,top_clock_tree.rst
+top-place-6,782010a (pin latency counted twice; stopped),sf_top,place,-364.7,,,,,,top_clock_tree.rst
+top-place-7,782010a,sf_top,place,+0.0,,,,,,top_clock_tree.rst
+top-cts-3,782010a (stopped: 248 registers unclocked),sf_top,cts,,,,,,,top_clock_tree.rst
+top-place-8,c82cb2f,sf_top,place,+0.4,0,,,,,top_clock_tree.rst
+bank-eco-3,c185aac (ECO at 40 ps with neighbouring nets),sf_bank,eco,,,,,2,,bank_route_3.rst
+bank-signoff-2,c185aac,sf_bank,signoff,-149.9,-4348,-7.1,0,2,4708.6,bank_route_3.rst
+top-cts-4,c82cb2f (before repair; repair running at the end of the pass),sf_top,cts,-104.1,-53746,-144.1,,,,top_clock_tree.rst

@@ -151,3 +151,13 @@ through the partitions' netlists in 880 s. Chain 8 holds the 133
 ``clk_ring`` registers and is the only chain of its domain. The top's flat
 timing and its insertion and skew through the hierarchy were not run (about
 35 minutes and 24 GB a session, nine sessions).
+
+Second pass
+-----------
+
+The partition's second pass was signed off as run bank-signoff-2, on the
+ECO database of commit c185aac. Its results and the causes of its misses
+are in the record of the partition with the new input stage and request
+budget. Its slack, electrical, power and IR figures were then written to
+``runs/signoff.csv`` with ``--record``. The top of the second pass was not
+routed, so no second sign-off run of the top was made.

@@ -108,6 +108,41 @@ report), which is the lead that the tree gives the pins later. A first
 placement that also set the mean register latency on the pins as a negative
 latency counted it twice (-364.7 ps at a request pin) and was stopped.
 
+Third and fourth runs
+---------------------
+
+Placed against the routed partition's abstract (top-place-7), the top met
+setup with ideal clocks. Its tree stage (top-cts-3) then warned that 248
+``clk_mesh`` registers had no clock arrival, slot 0 of each port FIFO:
+
+.. code-block:: text
+
+   [WARNING FLW-0936] 248 clk_mesh registers have no clock arrival, {g_port[0].u_fifo/slot_bank[0]$_DFFE_PP_/CLK} ...
+
+The head slot's new clock gate had its enable tied high, and the timer passes
+no edge through a gate whose enable is held at 1. The head slot takes the
+ungated clock since c82cb2f, and the run was stopped.
+
+The fourth run (top-place-8, at c82cb2f) met setup after placement at
++0.4 ps, from -109.1 ps over 2,272 endpoints before the repair that follows
+detailed placement. Its tree stage balanced the two sides within 5 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0931] top registers 738.5 ps, partition pins 368.4 ps, partition registers 631.1 ps, gap 107.4 ps
+   [INFO FLW-0931] top registers 709.6 ps, partition pins 451.8 ps, partition registers 714.5 ps, gap -4.9 ps
+   [INFO FLW-0933] 3 balance buffers on the partitions' side
+   worst slack max -104.1
+   worst slack min -144.1
+
+Before repair, setup missed by 104.1 ps and hold by 144.1 ps, where the
+first pass's tree had left -284.1 ps and -193.0 ps. The top's registers now
+sit at 710 ps mean arrival, over the 595 ps cap: the trunk reaches the
+spine's centre in 232 ps, and the tree builder's tree from there takes about
+480 ps, 53 of its buffers inserted to delay the ungated registers to the gated
+ones. The partitions' registers follow at the same mean. Meeting the cap needs
+a faster tree across the spine, which this pass does not have.
+
 Not checked
 -----------
 

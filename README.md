@@ -8,39 +8,40 @@ The picture is the routed top (run top-route-1 in `runs/runs.csv`, made by `make
 
 ## Status
 
-The design is not signed off. Both levels are written at full size, pass the bench with coverage and mutants, and have been taken to GDS with a full `signoff run` at each level (`runs/signoff.rst`, runs bank-signoff-1 and top-signoff-1). The partition fails sign-off on 20.6 ps of setup at its input queue's clock gates, on two router markers at tag RAM pins, and passes every other check, IR drop and LVS among them. The top was routed without timing repair after its clock tree, because the requests into the partitions miss by up to 284 ps once the tree is built: the partition takes them on clock-gate enables whose clock comes 130 ps ahead of its registers. The top's sign-off fails on that setup, on hold, slew, IR drop, and on an outline mismatch between the partition's placed and routed abstracts. The fix for the timing needs an RTL change in the partition's input stage, so the RTL is not frozen yet. Every miss stands in `signoff/pending`.
+The design is not signed off. Both levels are written at full size and pass the bench with coverage and mutants. The first full pass took both levels to GDS with a full `signoff run` at each (`runs/signoff.rst`, runs bank-signoff-1 and top-signoff-1). Its misses called for RTL changes that are now made: every clock gate in the design takes its enable from registers only (the partition's input queue at 2d33995, the top's decision buffers and port FIFOs at 782010a and c82cb2f), because the gates are clocked about 100 ps ahead of the registers and their enables came from the other level's ports. The RTL is frozen at c82cb2f.
+
+The second pass rebuilt the partition with a request budget of 800 ps outside and 170 ps inside, took it through its ECO and ran `signoff run` in full (bank-signoff-2, `runs/bank_route_3.rst`). It fails on setup (-149.9 ps) and hold (-7.1 ps) at the request pins, both inside that 170 ps, and passes 24 checks, gate-level simulation, LVS, DRC and IR drop among them. The top of the second pass has a clock trunk from the southwest port to the spine's centre, branches of its own for the partition clock pins, and a balance to the partitions' mean register latency (`runs/top_clock_tree.rst`). Its power grid keeps the vias of the spine's edge rows, whose loss gave the first pass's 10.3% IR drop. It has been placed and its tree built, but it was not routed in this pass, so the top's sign-off figures below are still the first pass's. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition placed at -34.6 ps (ideal clock), sign-off setup -20.6 ps after the ECO | bank-place-5, bank-signoff-1 |
-| | | top placed at -1.9 ps (ideal clocks), -284 ps after the tree, -432.9 ps at sign-off | top-place-4, top-cts-1, top-signoff-1 |
-| throughput, working set that fits | at least 3.6 requests a cycle | 3.68 | bench workload at 697881c |
-| request to decision, uncontended | at most 8 cycles | 7 | bench latency at 697881c |
-| miss-heavy throughput | reported, no target | 1.582 | bench victims at 697881c |
-| coverage | 90% of lines and branches | lines 100% at both levels, branches 99.2% (top) and 100% (partition) | CI at 2125206 |
-| partition utilization | 52% | 52.3% placed, 56.6% in the final database | bank-place-5 |
-| partition cells (plan) | about 26,000 | 26,130 after synthesis | runs/bank_synthesis_depth.rst |
-| top cells without partitions (plan) | about 16,000 | 47,132 after synthesis | top-place-4 |
-| die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um | top-place-4 |
-| SLVT share of cells | at most 35% | 27.5% of the partition's final cells, 23.7% of the top's | bank-signoff-1, top-signoff-1 |
-| hold buffers | under 8% of cell area | 6.2% of the partition's final cell area, 0% at the top (no hold repair made) | bank-signoff-1, top-signoff-1 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: insertion 301.5 ps, skew 82.5 ps. The top's registers sit at 665 ps mean arrival, over the cap, since the top's tree is balanced to the partitions' largest insertion | bank-signoff-1, top-signoff-1 |
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition: -15.2 ps placed, -46.6 ps after the tree, -19.4 ps at global route, -73.6 ps at sign-off before the ECO, -149.9 ps after it | bank-place-6, bank-cts-3, bank-grt-3, bank-final-3, bank-signoff-2 |
+| | | top: placed at +0.4 ps against the routed partition's views, -104.1 ps after the tree before its repair; first pass -432.9 ps at sign-off | top-place-8, top-cts-4, top-signoff-1 |
+| throughput, working set that fits | at least 3.6 requests a cycle | 3.68 | bench workload at c82cb2f |
+| request to decision, uncontended | at most 8 cycles | 7 | bench latency at c82cb2f |
+| miss-heavy throughput | reported, no target | 1.582 | bench victims at c82cb2f |
+| coverage | 90% of lines and branches | lines 100% at both levels, branches 99.2% (top) and 100% (partition) | top bench at c82cb2f, bank-signoff-2 |
+| partition utilization | 52% | 52.35% placed | bank-place-6 |
+| partition cells (plan) | about 26,000 | 26,092 after synthesis | bank-place-6 |
+| top cells without partitions (plan) | about 16,000 | 49,404 after synthesis | top-place-8 |
+| die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um | top-place-8 |
+| SLVT share of cells | at most 35% | 28.5% of the partition's final cells, 23.7% of the top's in the first pass | bank-signoff-2, top-signoff-1 |
+| hold buffers | under 8% of cell area | 6.22% of the partition's final cell area, 0% at the top in the first pass (no hold repair made) | bank-signoff-2, top-signoff-1 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: mean register latency 262.9 ps, port-register skew 24.5 ps. Top after its tree: registers at 709.6 ps mean arrival, partition registers at 714.5 ps, over the cap (through-hierarchy check not run) | bank-signoff-2, top-cts-4 |
 | scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-signoff-1 |
-| static IR drop | 3% a rail (1% partition, 2% top) | partition 0.557%, top 10.3% (VDD) | bank-signoff-1, top-signoff-1 |
-| RC correlation, stage margins | within 10%, margins held | not yet measured | |
+| static IR drop | 3% a rail (1% partition, 2% top) | partition 0.565% (VDD), 0.528% (VSS); top 10.3% (VDD) in the first pass | bank-signoff-2, top-signoff-1 |
+| RC correlation | global-route wire delay within 10% median error of extraction | partition 27.0% over 29,609 nets, not fitted yet; top not measured | bank-final-3 |
+| stage margins | drop to sign-off within each stage's margin | not yet set | |
 
 The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run are in `runs/signoff.csv`.
 
 ## Open items
 
-- The partition's input queue captures requests on clock-gate enables. Its sign-off setup misses there by 20.6 ps, and the top's requests into the partitions miss by 432.9 ps at sign-off (`runs/top_route.rst`). The fix is in the partition's RTL: capture into registers with an enable, and balance the top's tree to the partitions' mean register latency in place of their largest. Timing repair at the top's tree and global route waits for it, and so do the top's hold (219.5 ps functional, 537.6 ps shift) and slew misses.
-- The routed partition's abstract LEF is 128.736 by 110.16 um against the 129.168 by 109.89 um outline the top was placed with, which fails the top's macro and LVS checks.
-- The top's static IR drop is 10.3% on VDD and 2.7% on VSS against its 2% share.
-- Two M4 spacing markers at the lowest read-data pin of the upper tag RAM in each stack (`runs/bank_route_2.rst`).
-- The partition's clock insertion (301.5 ps at the slow corner) is over its planned 200 ps.
-- The top's flat timing and its insertion and skew through the hierarchy have not been run on the routed top. Each flat session takes about 35 minutes and 24 GB.
-- RTL freeze, RC fitting and stage margins, hand-off views.
-- The top's own cell count (47,132) is nearly three times the plan's estimate, within the size check's ceiling.
+- The partition's request inputs. With 170 ps inside the partition, `req_valid` misses setup by 149.9 ps into the input queue's tail counter after the ECO, and the request data misses hold by 7.1 ps into the queue slots. The ECO made setup worse, because the 6,727 nets it routed again were not extracted in its session. The budget is to give `req_valid` more than `req_data`, and the ECO to read its own extraction.
+- The top of the second pass is to be routed and signed off, with its flat timing and its insertion and skew through the hierarchy. Its registers sit at 710 ps mean clock arrival, over the 595 ps cap, since the tree builder's tree across the spine takes about 480 ps from the trunk's end. The first pass's top misses stand in `signoff/pending` until then.
+- Two M4 spacing markers at the lowest read-data pin of the upper tag RAM in each stack, again in this pass.
+- Global-route wire delay reads 27% off extraction in the partition. The layer RC is set from the kit's extraction rules and has not been fitted, and the stage margins are not set.
+- The partition's clock insertion (about 300 ps at the slow corner) is over its planned 200 ps, which leaves the hierarchy little of the 595 ps cap.
+- The top's own cell count (49,404) is about three times the plan's estimate, within the size check's ceiling.
 - Mutants: 28 of 30 and 17 of 20 in control at the top, 29 of 30 and 18 of 20 in the partition. The survivors are in `runs/mutants.rst`.
 
 ## Using it
