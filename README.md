@@ -24,8 +24,8 @@ The second pass rebuilt the partition with a request budget of 800 ps outside an
 | partition cells (plan) | about 26,000 | 26,092 after synthesis | bank-place-6 |
 | top cells without partitions (plan) | about 16,000 | 49,404 after synthesis | top-place-8 |
 | die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um | top-place-8 |
-| SLVT share of cells | at most 35% | 28.5% of the partition's final cells, 23.7% of the top's in the first pass | bank-signoff-2, top-signoff-1 |
-| hold buffers | under 8% of cell area | 6.22% of the partition's final cell area, 0% at the top in the first pass (no hold repair made) | bank-signoff-2, top-signoff-1 |
+| SLVT share of cells | at most 35% | 28.5% of the partition's final cells, 19.6% of the top's placed cells | bank-signoff-2, top-place-8 |
+| hold buffers | under 8% of cell area | 6.22% of the partition's final cell area, none yet at the top (placed, before its hold repair) | bank-signoff-2, top-place-8 |
 | clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: mean register latency 262.9 ps, port-register skew 24.5 ps. Top after its tree: registers at 709.6 ps mean arrival, partition registers at 714.5 ps, over the cap (through-hierarchy check not run) | bank-signoff-2, top-cts-4 |
 | scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-signoff-1 |
 | static IR drop | 3% a rail (1% partition, 2% top) | partition 0.565% (VDD), 0.528% (VSS); top 10.3% (VDD) in the first pass | bank-signoff-2, top-signoff-1 |
