@@ -33,4 +33,4 @@ top-cts-3,782010a (stopped: 248 registers unclocked),sf_top,cts,,,,,,,top_clock_
 top-place-8,c82cb2f,sf_top,place,+0.4,0,,,,,top_clock_tree.rst
 bank-eco-3,c185aac (ECO at 40 ps with neighbouring nets),sf_bank,eco,,,,,2,,bank_route_3.rst
 bank-signoff-2,c185aac,sf_bank,signoff,-149.9,-4348,-7.1,0,2,4708.6,bank_route_3.rst
-top-cts-4,c82cb2f (before repair; repair running at the end of the pass),sf_top,cts,-104.1,-53746,-144.1,,,,top_clock_tree.rst
+top-cts-4,c82cb2f (before repair; repair at -76.1 ps after 90 iterations when the pass ended),sf_top,cts,-104.1,-53746,-144.1,,,,top_clock_tree.rst

@@ -136,7 +136,10 @@ detailed placement. Its tree stage balanced the two sides within 5 ps:
    worst slack min -144.1
 
 Before repair, setup missed by 104.1 ps and hold by 144.1 ps, where the
-first pass's tree had left -284.1 ps and -193.0 ps. The top's registers now
+first pass's tree had left -284.1 ps and -193.0 ps. The tree stage's setup
+repair worked through 2,379 endpoints, slowly on a loaded machine, and stood
+at -76.1 ps after 90 iterations when the pass ended. Global and detailed
+routing of this top were not reached. The top's registers now
 sit at 710 ps mean arrival, over the 595 ps cap: the trunk reaches the
 spine's centre in 232 ps, and the tree builder's tree from there takes about
 480 ps, 53 of its buffers inserted to delay the ungated registers to the gated
