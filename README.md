@@ -32,11 +32,11 @@ The second pass rebuilt the partition with a request budget of 800 ps outside an
 | RC correlation | global-route wire delay within 10% median error of extraction | partition 27.0% over 29,609 nets, not fitted yet; top not measured | bank-final-3 |
 | stage margins | drop to sign-off within each stage's margin | not yet set | |
 
-The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run are in `runs/signoff.csv`.
+The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures are in `runs/signoff.csv`, the partition's from bank-signoff-2 for slack, electrical limits, power and IR drop.
 
 ## Open items
 
-- The partition's request inputs. With 170 ps inside the partition, `req_valid` misses setup by 149.9 ps into the input queue's tail counter after the ECO, and the request data misses hold by 7.1 ps into the queue slots. The ECO made setup worse, because the 6,727 nets it routed again were not extracted in its session. The budget is to give `req_valid` more than `req_data`, and the ECO to read its own extraction.
+- The partition's request inputs miss timing. With 170 ps inside the partition, `req_valid` misses setup by 149.9 ps into the input queue's tail counter after the ECO, and the request data misses hold by 7.1 ps into the queue slots. The ECO made setup worse, because the 6,727 nets it routed again were not extracted in its session. The budget is to give `req_valid` more than `req_data`, and the ECO to read its own extraction.
 - The top of the second pass is to be routed and signed off, with its flat timing and its insertion and skew through the hierarchy. Its registers sit at 710 ps mean clock arrival, over the 595 ps cap, since the tree builder's tree across the spine takes about 480 ps from the trunk's end. The first pass's top misses stand in `signoff/pending` until then.
 - Two M4 spacing markers at the lowest read-data pin of the upper tag RAM in each stack, again in this pass.
 - Global-route wire delay reads 27% off extraction in the partition. The layer RC is set from the kit's extraction rules and has not been fitted, and the stage margins are not set.
