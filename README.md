@@ -10,7 +10,7 @@ The picture is the routed top (run top-route-1 in `runs/runs.csv`, made by `make
 
 The design is not signed off. Both levels are written at full size and pass the bench with coverage and mutants. The first full pass took both levels to GDS with a full `signoff run` at each (`runs/signoff.rst`, runs bank-signoff-1 and top-signoff-1). Its misses called for RTL changes that are now made: every clock gate in the design takes its enable from registers only (the partition's input queue at 2d33995, the top's decision buffers and port FIFOs at 782010a and c82cb2f), because the gates are clocked about 100 ps ahead of the registers and their enables came from the other level's ports. The RTL is frozen at c82cb2f.
 
-The second pass rebuilt the partition with a request budget of 800 ps outside and 170 ps inside, took it through its ECO and ran `signoff run` in full (bank-signoff-2, `runs/bank_route_3.rst`). It fails on setup (-149.9 ps) and hold (-7.1 ps) at the request pins, both inside that 170 ps, and passes 24 checks, gate-level simulation, LVS, DRC and IR drop among them. The top of the second pass has a clock trunk from the southwest port to the spine's centre, branches of its own for the partition clock pins, and a balance to the partitions' mean register latency (`runs/top_clock_tree.rst`). Its power grid keeps the vias of the spine's edge rows, whose loss gave the first pass's 10.3% IR drop. It has been placed and its tree built, but it was not routed in this pass, so the top's sign-off figures below are still the first pass's. Every miss stands in `signoff/pending`.
+The second pass rebuilt the partition with a request budget of 800 ps outside and 170 ps inside, took it through its ECO and ran `signoff run` in full (bank-signoff-2, `runs/bank_route_3.rst`). It fails on setup (-149.9 ps) and hold (-7.1 ps) at the request pins, both inside that 170 ps, and passes 24 checks, gate-level simulation, LVS, DRC and IR drop among them. The top of the second pass has a clock trunk from the southwest port to the spine's centre, branches of its own for the partition clock pins, and a balance to the partitions' mean register latency (`runs/top_clock_tree.rst`). Its power grid keeps the vias of the spine's edge rows to M7. The first pass's 10.3% IR drop sat on such a row, whose rail had no via along a partition's width. No IR run has been made on the new grid yet. It has been placed and its tree built, but it was not routed in this pass, so the top's sign-off figures below are still the first pass's. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
