@@ -6,22 +6,13 @@ report_clock_min_period
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup first, then hold with the delay cells that are kept for hold alone
-set list_file [open $::env(TECH_DIR)/hold_buffers.txt]
-set hold_buffers [read $list_file]
-close $list_file
+# setup first, then hold
 if { $::env(CTS_SETUP_REPAIR) } {
   repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 }
 if { $::env(CTS_HOLD_REPAIR) } {
-  unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
-
-  # Scan shift paths are timed only in shift mode, where the enable selects them.
-  source $::env(SHIFT_SDC)
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
-  set_dont_use $hold_buffers
+  source [file join [file dirname [info script]] hold_repair.tcl]
+  repair_hold_in_both_modes $::env(CTS_HOLD_MARGIN) -placement
 }
 
 source $::env(FUNC_SDC)

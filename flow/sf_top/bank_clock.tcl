@@ -17,11 +17,11 @@ foreach half {west east} {
     expr { ($half == "west") == ($x < $::clock_centre_x) }
   }]
   set half_x [expr { round([tcl::mathop::+ {*}[dict keys $half_columns]] / double([dict size $half_columns])) }]
-  set half_net [clock_line bank_clock_$half BUFx16f_ASAP7_75t_L $::clock_centre_net \
+  set half_net [clock_line bank_clock_$half $::clock_trunk_buffer $::clock_centre_net \
     $::clock_centre_x $::clock_centre_y $half_x $::clock_centre_y 100]
   set column_index 0
   dict for {x iterms} $half_columns {
-    set column_net [add_buffer bank_clock_${half}_column_$column_index BUFx16f_ASAP7_75t_L $half_net \
+    set column_net [add_buffer bank_clock_${half}_column_$column_index $::clock_trunk_buffer $half_net \
       $x $::clock_centre_y]
     foreach iterm $iterms {
       $iterm connect $column_net
@@ -91,8 +91,9 @@ foreach iterm [$::clock_centre_net getITerms] {
   }
 }
 set delay_count 0
-while { 1 } {
-  set delay_net [add_buffer clock_balance_$delay_count BUFx12_ASAP7_75t_L $::clock_centre_net \
+set previous_gap $gap
+while { abs($gap) >= 12 } {
+  set delay_net [add_buffer clock_balance_$delay_count BUFx12_ASAP7_75t_SL $::clock_centre_net \
     $::clock_centre_x $::clock_centre_y]
   foreach iterm $delayed {
     $iterm connect $delay_net
@@ -107,7 +108,7 @@ while { 1 } {
   estimate_parasitics -placement
   set previous_gap $gap
   set gap [latency_gap $top_registers $bank_clock_pins $bank_register_latency]
-  if { $previous_gap * $gap <= 0 || abs($gap) < 12 } {
+  if { $previous_gap * $gap <= 0 } {
     break
   }
   if { $delay_count >= 40 } {

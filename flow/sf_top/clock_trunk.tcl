@@ -27,8 +27,10 @@ set loads {}
 foreach iterm [$clock_net getITerms] {
   lappend loads $iterm
 }
-set root_net [add_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $clock_net $port_x $port_y]
-set ::clock_centre_net [clock_line clock_trunk BUFx16f_ASAP7_75t_L $root_net $port_x $port_y \
+# The trunk and branches use the fastest buffers, since the wire from the corner sets most of the insertion.
+set ::clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set root_net [add_buffer clock_trunk_root $::clock_trunk_buffer $clock_net $port_x $port_y]
+set ::clock_centre_net [clock_line clock_trunk $::clock_trunk_buffer $root_net $port_x $port_y \
   $::clock_centre_x $::clock_centre_y 100]
 foreach iterm $loads {
   $iterm connect $::clock_centre_net

@@ -78,12 +78,18 @@ export MAX_ROUTING_LAYER = M7
 # partitions' tree. A trunk is drawn from the port to the spine's centre, the tree is built from its end,
 # and the partitions get their own branches after, balanced to their mean register latency.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+# SLVT buffers and tighter clusters of clock gates took the top's registers from 717 to 549 ps mean at
+# placement, with the trunk from 232 to 199 ps; the H-tree below the trunk's end is still about 350 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -apply_ndr none \
+  -macro_clustering_max_diameter 40 -macro_clustering_size 8 -distance_between_buffers 40 \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/bank_clock.tcl
 export FUNC_SDC = $(TOP_SDC)
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/sf_top.shift.sdc
-export CTS_SETUP_REPAIR = 1
+# Setup is not repaired after the tree: its misses sit on paths that the placement's repair already
+# sized, and each iteration took about 40 s there (the record of the top's second pass).
+export CTS_SETUP_REPAIR = 0
 export CTS_HOLD_REPAIR = 1
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
@@ -91,6 +97,9 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_buffer.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+export GRT_HOLD_MARGIN = 5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
 include $(PROJECT_ROOT)/flow/common/fill.mk
 export GDS_ALLOW_EMPTY = fake.*
