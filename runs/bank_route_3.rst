@@ -90,15 +90,22 @@ bank-signoff-2, took 29 minutes:
            fail setup_slack_ns: -0.14989, recorded as -0.020605 (within 0.02)
    SIGNOFF FAIL sf_bank (not signed off): 24 passed; failed: slack, record; open: routing, electrical
 
-The ECO made setup worse. It repaired on sign-off's extraction of the base
-database, and the 6,727 nets it routed again were never extracted in its
-session, so it could not see that the request inputs' nets came back slower:
-``req_valid`` now misses by 150 ps into the input queue's tail counter, which
-has 170 ps from the pin. The hold misses are on the request data into the
-queue slots, which the ECO's hold repair left at -8.1 ps because any delay
-there costs the same 170 ps. Both call for more room at the request pins
-than the budget gives the partition, or a split that gives ``req_valid``
-more than ``req_data``.
+The ECO made setup worse. Its hold repair, with a 10 ps margin, put a 128 ps
+delay cell (``hold7433``, HB4xp67) on ``req_valid`` ahead of its whole
+fanout, where the base database had met hold at +2.4 ps at the fast corner.
+Sign-off before the ECO had ``req_valid`` at -16.1 ps into the input queue's
+tail counter. After it the same path misses by 150 ps:
+
+.. code-block:: text
+
+   1084.0 v req_valid (in)
+   1211.7 v hold7433/Y (HB4xp67_ASAP7_75t_R)
+   1342.8 ^ u_input/tail[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+
+An earlier reading of this run put the loss on the nets that the ECO routed
+again. The path report shows the delay cell instead. The hold misses are on
+the request data into the queue slots, which met hold at +0.4 ps before the
+ECO and read -7.1 ps after it.
 
 Every other check passed: gate-level simulation (24 of 24, which failed in
 the first pass before the bench's reset fix), equivalence, LVS, DRC, the

@@ -45,16 +45,16 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 unset_dont_use $hold_buffers
 # The request inputs have 170 ps of the cycle inside the partition and met hold at sign-off before
-# any ECO. A hold margin here once put a 128 ps delay cell on req_valid ahead of its whole fanout,
-# which cost 134 ps of setup, so hold repair leaves their nets alone.
-set request_nets [get_nets {req_valid req_data[*]}]
-set_dont_touch $request_nets
+# any ECO. A hold margin here put a 128 to 144 ps delay cell on req_valid's fanout, on the port net
+# and, once that net was kept, on the net behind its first buffer, at a cost of up to 159 ps of setup.
+# Hold repair therefore leaves out the paths from the request inputs, in both modes.
+set_false_path -hold -from [get_ports {req_valid req_data*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 source $::env(SHIFT_SDC)
+set_false_path -hold -from [get_ports {req_valid req_data*}]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-unset_dont_touch $request_nets
 set_dont_use $hold_buffers
 source $::env(FUNC_SDC)
 
