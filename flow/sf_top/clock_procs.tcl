@@ -10,7 +10,8 @@ proc place_beside { inst x y } {
 proc add_buffer { name master input_net x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # A Verilog module may not name a wire and a cell alike.
+  set net [odb::dbNet_create $block ${name}_output]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net

@@ -104,4 +104,4 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
 include $(PROJECT_ROOT)/flow/common/fill.mk
 export GDS_ALLOW_EMPTY = fake.*
 
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layers.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
