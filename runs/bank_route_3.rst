@@ -118,6 +118,54 @@ The slack, electrical, power and IR checks were then run again with
 The project's own checks on this database give an SLVT share of 28.54% and
 hold buffers at 6.22% of cell area.
 
+ECO reruns
+----------
+
+The ECO was run twice more on the same base database and extraction, each on
+6 threads beside the top's routing.
+
+The first rerun (bank-eco-4, 9c3cfc6) kept the request input nets out of
+hold repair with ``set_dont_touch``. The repair then put a 144 ps HB4xp67 on
+the net behind ``req_valid``'s first buffer instead, and flat timing on the
+result read -175.0 ps at the tail counter. Its sign-off was stopped.
+
+The second rerun (bank-eco-5, b6c1387) sets a hold false path from the
+request inputs for the ECO's own hold repair, in both modes. Sign-off still
+times their hold. ``req_valid`` keeps its original buffer, and the ECO
+inserted 193 hold buffers with none on the request paths. Its full sign-off,
+run bank-signoff-3, took 29 minutes on 6 threads:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.054532 ns (at least 0), u_input/request[9]$_DFF_P_/QN to u_pending/g_entry[2].u_entry/valid$_SDFFE_PP0P_/D; 179 of 12498 endpoints miss, by 3.678 ns in all
+           fail hold/func/FF: -0.007287 ns (at least 0), req_data[53] to u_input/g_slot[0].slot[53]$_DFF_P_/D; 58 of 12498 endpoints miss, by 0.1537 ns in all
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 19 pins over; worst u_lookup/_5485_/A2 0.3348 ns (at most 0.32)
+   OPEN  routing      5 of 6 items passed
+   FAIL  record       16 of 17 items passed
+   SIGNOFF FAIL sf_bank (not signed off): 24 passed; failed: record; open: routing, slack, electrical
+
+===================  ===============  ===============
+figure               bank-signoff-2   bank-signoff-3
+===================  ===============  ===============
+setup WNS, SS        -149.9 ps        -54.5 ps
+setup TNS, SS        -4,348 ps        -3,678 ps
+hold WNS, FF         -7.1 ps          -7.3 ps
+pins over slew       19               19
+router markers       2                2
+===================  ===============  ===============
+
+The worst setup path is now inside the partition, from the request register
+to the 43 pending entries' compare logic. The register's SDFHx1 drives
+12.2 fF at 163 ps of slew, and a ``BUFx24`` that the flow's repair placed
+drives 39 loads over 52.8 fF, which reach the far entries at 249 ps of slew.
+The request data's hold misses, 7.3 ps at most, stay as they were after the
+first ECO. They met hold at +0.4 ps before any ECO. Which of the
+ECO's changes moved them was not traced. The record check failed on the moved figures,
+which were then written to ``runs/signoff.csv`` by a run of the slack,
+electrical, power and IR checks with ``--record``.
+
 Wire-delay correlation
 ----------------------
 
@@ -130,3 +178,22 @@ not been fitted yet. The stage figures of the earlier passes' global-route
 rows (bank-grt-1 and bank-grt-2) read a database without its global route and
 so counted no wire at all. They are void.
 
+
+The median signed error is -0.3%, so the layer RC has no overall bias. The
+error follows the net's length. Taking each net's slowest load, the global
+route reads these fractions of the extracted delay:
+
+=========================  ======  ============  ===============
+extracted wire delay       nets    median ratio  middle half
+=========================  ======  ============  ===============
+under 0.1 ps               16,624  1.184         0.878 to 1.458
+0.1 to 1 ps                10,087  0.879         0.715 to 1.090
+1 to 10 ps                 1,805   0.737         0.644 to 0.842
+10 ps and more             1,093   0.713         0.630 to 0.791
+=========================  ======  ============  ===============
+
+The nets that set timing read about 0.72 of their extracted delay, and the
+shortest read high. One scale on every layer can move only the long nets'
+figure, so a fit needs the layers' shares of each net, which this check does
+not yet write. This breakdown was computed once from the check's two delay
+files and is not part of ``make check-rc-bank``.

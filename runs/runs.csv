@@ -34,3 +34,10 @@ top-place-8,c82cb2f,sf_top,place,+0.4,0,,,,,top_clock_tree.rst
 bank-eco-3,c185aac (ECO at 40 ps with neighbouring nets),sf_bank,eco,,,,,2,,bank_route_3.rst
 bank-signoff-2,c185aac,sf_bank,signoff,-149.9,-4348,-7.1,0,2,4708.6,bank_route_3.rst
 top-cts-4,c82cb2f (before repair; repair at -76.1 ps after 90 iterations when the pass ended),sf_top,cts,-104.1,-53746,-144.1,,,,top_clock_tree.rst
+top-cts-5,73280ab (hold repair only; partition views of bank-eco-3),sf_top,cts,-233.6,,+10.0,,,,top_route_2.rst
+top-grt-2,73280ab (slew and hold repair only; partition views of bank-eco-3),sf_top,global route,-273.9,,-3.7,0,,,top_route_2.rst
+bank-eco-4,9c3cfc6 (request nets kept from hold repair; flat timing only),sf_bank,eco,-175.0 (flat),-5617.2,-6.7,,2,,bank_route_3.rst
+bank-eco-5,b6c1387 (hold false path from the request inputs in the ECO's repair),sf_bank,eco,-15.8 (own estimate),,,,2,,bank_route_3.rst
+bank-signoff-3,b6c1387,sf_bank,signoff,-54.5,-3678,-7.3,0,2,,bank_route_3.rst
+top-route-2,73280ab (final report and GDS again at b71d8b5),sf_top,detailed route,,,,0,0,,top_route_2.rst
+top-signoff-2,b71d8b5,sf_top,signoff,-263.2,-326400,-30.1,0,,,top_route_2.rst

@@ -159,5 +159,9 @@ The partition's second pass was signed off as run bank-signoff-2, on the
 ECO database of commit c185aac. Its results and the causes of its misses
 are in the record of the partition with the new input stage and request
 budget. Its slack, electrical, power and IR figures were then written to
-``runs/signoff.csv`` with ``--record``. The top of the second pass was not
-routed, so no second sign-off run of the top was made.
+``runs/signoff.csv`` with ``--record``. After the rerun ECO, the partition
+was signed off again as run bank-signoff-3 (b6c1387), whose figures replaced
+those in ``runs/signoff.csv`` the same way. The top of the second pass was
+signed off as run top-signoff-2 (b71d8b5), with its flat timing and its
+clock through the hierarchy. Both are in the record of the top of the second
+pass to GDS. The top's figures were not written to ``runs/signoff.csv``.

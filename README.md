@@ -4,43 +4,47 @@ Samphire-SF is a page-classifying snoop filter for a 128-core server processor, 
 
 ![sf_top routed](doc/images/sf_top_final.png)
 
-The picture is the routed top (run top-route-1 in `runs/runs.csv`, made by `make top-image`), with the eight partitions in two rows, the top's own logic and the crossbars in the spine between them, and the mesh ports' wires crossing the partitions on M7 to the north and south edges. Supply layers are hidden. The placed top and the placed partition are in `doc/images/sf_top_place.png` and `doc/images/sf_bank_place.png`.
+The picture is the routed top of the second pass (run top-route-2 in `runs/runs.csv`, made by `make top-image` at b71d8b5), with the eight partitions in two rows, the top's own logic and the crossbars in the spine between them, and the mesh ports' wires crossing the partitions on M7 to the north and south edges. Supply layers are hidden. The placed top and the placed partition are in `doc/images/sf_top_place.png` and `doc/images/sf_bank_place.png`.
 
 ## Status
 
 The design is not signed off. Both levels are written at full size and pass the bench with coverage and mutants. The first full pass took both levels to GDS with a full `signoff run` at each (`runs/signoff.rst`, runs bank-signoff-1 and top-signoff-1). Its misses called for RTL changes that are now made: every clock gate in the design takes its enable from registers only (the partition's input queue at 2d33995, the top's decision buffers and port FIFOs at 782010a and c82cb2f), because the gates are clocked about 100 ps ahead of the registers and their enables came from the other level's ports. The RTL is frozen at c82cb2f.
 
-The second pass rebuilt the partition with a request budget of 800 ps outside and 170 ps inside, took it through its ECO and ran `signoff run` in full (bank-signoff-2, `runs/bank_route_3.rst`). It fails on setup (-149.9 ps) and hold (-7.1 ps) at the request pins, both inside that 170 ps, and passes 24 checks, gate-level simulation, LVS, DRC and IR drop among them. The top of the second pass has a clock trunk from the southwest port to the spine's centre, branches of its own for the partition clock pins, and a balance to the partitions' mean register latency (`runs/top_clock_tree.rst`). Its power grid keeps the vias of the spine's edge rows to M7. The first pass's 10.3% IR drop sat on such a row, whose rail had no via along a partition's width. No IR run has been made on the new grid yet. It has been placed and its tree built, but it was not routed in this pass, so the top's sign-off figures below are still the first pass's. Every miss stands in `signoff/pending`.
+The second pass rebuilt the partition with a request budget of 800 ps outside and 170 ps inside and took it through its ECO. The first ECO's hold repair put a 128 ps delay cell on `req_valid`, which cost 134 ps of setup (bank-signoff-2). The rerun ECO leaves the request inputs out of its own hold repair, and its full `signoff run` (bank-signoff-3, b6c1387, `runs/bank_route_3.rst`) misses setup by 54.5 ps from the request register into the pending entries, and hold by 7.3 ps on the request data. It passes 24 checks, gate-level simulation, LVS, DRC and IR drop among them.
+
+The top of the second pass was placed at c82cb2f and routed to GDS at 73280ab and b71d8b5 (`runs/top_route_2.rst`). Its clock runs on an SLVT trunk from the southwest port to the spine's centre, with branches of its own for the partition clock pins and a balance to the partitions' mean register latency. Setup is repaired at placement only, since the misses after the tree sit at the partitions' request pins, where the top's cycle-1 logic is longer than its 800 ps budget. Its full `signoff run` (top-signoff-2) misses setup by 263.2 ps at the partitions' request pins, misses hold by 30.1 ps on mesh inputs at the fast corner and by 438.8 ps in shift mode on the ring to mesh crossing, and misses the slew limit on 243 pins and the top's 2% IR share at 2.15% (VDD) and 2.68% (VSS). Macros, LVS, routing, gate-level simulation and equivalence pass. Flat timing across both levels reads -316.3 ps of setup, and the clock through the hierarchy reaches 683.7 ps at the top's port input registers, over the 595 ps cap, with 171.6 ps of skew. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition: -15.2 ps placed, -46.6 ps after the tree, -19.4 ps at global route, -73.6 ps at sign-off before the ECO, -149.9 ps after it | bank-place-6, bank-cts-3, bank-grt-3, bank-final-3, bank-signoff-2 |
-| | | top: placed at +0.4 ps against the routed partition's views, -104.1 ps after the tree before its repair; first pass -432.9 ps at sign-off | top-place-8, top-cts-4, top-signoff-1 |
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition: -15.2 ps placed, -46.6 ps after the tree, -19.4 ps at global route, -73.6 ps at sign-off before the ECO, -54.5 ps after it | bank-place-6, bank-cts-3, bank-grt-3, bank-final-3, bank-signoff-3 |
+| | | top: placed at +0.4 ps with ideal clocks, -233.6 ps after the tree, -273.9 ps at global route, -263.2 ps at sign-off | top-place-8, top-cts-5, top-grt-2, top-signoff-2 |
 | throughput, working set that fits | at least 3.6 requests a cycle | 3.68 | bench workload at c82cb2f |
 | request to decision, uncontended | at most 8 cycles | 7 | bench latency at c82cb2f |
 | miss-heavy throughput | reported, no target | 1.582 | bench victims at c82cb2f |
-| coverage | 90% of lines and branches | lines 100% at both levels, branches 99.2% (top) and 100% (partition) | top bench at c82cb2f, bank-signoff-2 |
+| coverage | 90% of lines and branches | lines 100% at both levels, branches 99.2% (top) and 100% (partition) | top bench at c82cb2f, bank-signoff-3 |
 | partition utilization | 52% | 52.35% placed | bank-place-6 |
 | partition cells (plan) | about 26,000 | 26,092 after synthesis | bank-place-6 |
 | top cells without partitions (plan) | about 16,000 | 49,404 after synthesis | top-place-8 |
-| die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um | top-place-8 |
-| SLVT share of cells | at most 35% | 28.5% of the partition's final cells, 19.6% of the top's placed cells | bank-signoff-2, top-place-8 |
-| hold buffers | under 8% of cell area | 6.22% of the partition's final cell area, none yet at the top (placed, before its hold repair) | bank-signoff-2, top-place-8 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone, slow corner: mean register latency 262.9 ps, port-register skew 24.5 ps. Top after its tree: registers at 709.6 ps mean arrival, partition registers at 714.5 ps, over the cap (through-hierarchy check not run) | bank-signoff-2, top-cts-4 |
-| scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-signoff-1 |
-| static IR drop | 3% a rail (1% partition, 2% top) | partition 0.565% (VDD), 0.528% (VSS); top 10.3% (VDD) in the first pass | bank-signoff-2, top-signoff-1 |
-| RC correlation | global-route wire delay within 10% median error of extraction | partition 27.0% over 29,609 nets, not fitted yet; top not measured | bank-final-3 |
+| die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um, widest channel 11.664 um | top-route-2 |
+| SLVT share of cells | at most 35% | 28.54% of the partition's final cells, 18.66% of the top's | bank-signoff-3, top-route-2 |
+| hold buffers | under 8% of cell area | 6.22% of the partition's final cell area, 5.11% of the top's | bank-signoff-3, top-route-2 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone at SS: insertion 294.3 ps, skew 65.5 ps. Through the hierarchy at SS: insertion 683.7 ps at the top's port input registers, partitions' registers and RAMs up to 590.5 ps, skew 171.6 ps (153.3 ps at FF) | bank-signoff-3, top-route-2 |
+| scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-route-2 |
+| static IR drop | 3% a rail (1% partition, 2% top) | partition 0.565% (VDD), 0.528% (VSS); top 2.15% (VDD), 2.68% (VSS), from 10.3% in the first pass | bank-signoff-3, top-signoff-2 |
+| RC correlation | global-route wire delay within 10% median error of extraction | partition 27.0% over 29,609 nets (median signed error -0.3%; nets over 1 ps read about 0.72 of extraction), not fitted yet; top 28.4% over 57,945 nets (median signed error -7.2%) | bank-final-3, top-route-2 |
 | stage margins | drop to sign-off within each stage's margin | not yet set | |
 
-The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures are in `runs/signoff.csv`, the partition's from bank-signoff-2 for slack, electrical limits, power and IR drop.
+The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures are in `runs/signoff.csv`, the partition's from bank-signoff-3 for slack, electrical limits, power and IR drop.
 
 ## Open items
 
-- The partition's request inputs miss timing. With 170 ps inside the partition, `req_valid` misses setup by 149.9 ps into the input queue's tail counter after the ECO, and the request data misses hold by 7.1 ps into the queue slots. The ECO made setup worse, because the 6,727 nets it routed again were not extracted in its session. The budget is to give `req_valid` more than `req_data`, and the ECO to read its own extraction.
-- The top of the second pass is to be routed and signed off, with its flat timing and its insertion and skew through the hierarchy. Its registers sit at 710 ps mean clock arrival, over the 595 ps cap, since the tree builder's tree across the spine takes about 480 ps from the trunk's end. The first pass's top misses stand in `signoff/pending` until then.
-- Two M4 spacing markers at the lowest read-data pin of the upper tag RAM in each stack, again in this pass.
-- Global-route wire delay reads 27% off extraction in the partition. The layer RC is set from the kit's extraction rules and has not been fitted, and the stage margins are not set.
-- The partition's clock insertion (about 300 ps at the slow corner) is over its planned 200 ps, which leaves the hierarchy little of the 595 ps cap.
+- The top misses setup at the partitions' request pins by 263.2 ps (flat timing -316.3 ps). The path from a port FIFO through an arbiter and the request crossbar takes about 870 ps of the 800 ps that the request budget gives the top's cycle 1. Setup repair after the tree was left out, since it ran about 40 s an iteration. The path needs a shorter crossbar or a retimed grant.
+- The top's clock reaches 683.7 ps at its port input registers at the slow corner, over the 595 ps cap, with 171.6 ps of skew through the hierarchy. The trunk reaches the spine's centre in about 200 ps, and the tree builder's H-tree below it takes about 350 ps. The partitions' registers are within the cap.
+- The top's shift constraints time the ring to mesh crossing with both clocks in phase and carry none of the functional constraints' crossing exceptions, which leaves 438.8 ps of shift-mode hold misses at the synchronizers' inputs. Hold also misses by 30.1 ps at the fast corner on mesh inputs into the port input registers.
+- 243 pins of the top are over the slew limit at the slow corner, most in the request crossbar, and the top's IR drop (2.15% VDD, 2.68% VSS) sits over the partitions, above the top's 2% share.
+- The partition misses setup by 54.5 ps from the request register into the 43 pending entries, whose broadcast net reaches the far entries at 249 ps of slew, and hold by 7.3 ps on the request data, which met hold before the ECO. Two M4 spacing markers remain at the lowest read-data pin of the upper tag RAM in each stack.
+- Global-route wire delay reads 27.0% (partition) and 28.4% (top) off extraction. The median signed error is small, but nets over 1 ps read about 0.72 of their extracted delay. The layer RC has not been fitted, and the stage margins are not set.
+- The partition's clock insertion (294 ps at the slow corner alone) is over its planned 200 ps.
 - The top's own cell count (49,404) is about three times the plan's estimate, within the size check's ceiling.
 - Mutants: 28 of 30 and 17 of 20 in control at the top, 29 of 30 and 18 of 20 in the partition. The survivors are in `runs/mutants.rst`.
 
