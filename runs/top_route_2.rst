@@ -244,3 +244,29 @@ wire-delay correlation      28.4% median error over 57,945 nets
 
 The wire-delay check reads a median signed error of -7.2% at the top, and
 the global route's total at 0.682 of the extraction.
+
+The clock check fails at the same port input registers that set the
+insertion:
+
+.. code-block:: text
+
+   OPEN  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk_mesh: 0.10399 ns (at most 0.05), g_port[2].u_input/completion_tag[3]$_DFF_P_/CLK at 0.6756, mean 0.5716; 44 of 616 port registers over
+           fail slew/func/TT: 250 ps (at most 60), g_port[2].u_input/completion_tag[4]$_DFF_P_/CLK; 102 of 7868 pins over
+
+These registers take the mesh inputs, whose hold needed up to 105 ps of delay
+after the tree, and the tree stage put most of its 5,478 hold buffers around
+them. Their clock leaves then reach them late and slowly. That the hold
+buffers pushed the registers away from their leaf buffers is a reading of the
+figures, not traced in the layout.
+
+Not checked
+-----------
+
+The tree trials read placement parasitics at the slow corner only. The
+shift-mode flat sessions time every path of the mode, as sign-off's slack
+check does, including the crossings that the shift constraints leave without
+exceptions. The top's figures were not written to ``runs/signoff.csv``, so
+its record check compares nothing of this pass. Setup was not repaired after
+the tree or after global routing, by design of this pass, and how much such a
+repair would have gained at the request pins was not measured.
