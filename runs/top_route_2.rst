@@ -263,7 +263,10 @@ figures, not traced in the layout.
 Not checked
 -----------
 
-The tree trials read placement parasitics at the slow corner only. The
+The run's drc and mutants groups were still running when this record was
+written, with 96 of the deck's 331 windows checked, and have no result. No
+DRC verdict of the routed top has been recorded in either pass. The tree
+trials read placement parasitics at the slow corner only. The
 shift-mode flat sessions time every path of the mode, as sign-off's slack
 check does, including the crossings that the shift constraints leave without
 exceptions. The top's figures were not written to ``runs/signoff.csv``, so
