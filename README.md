@@ -28,7 +28,7 @@ The top of the second pass was placed at c82cb2f and routed to GDS at 73280ab an
 | die outline | 2:1 rectangle, channels at most 12 um | 568.1 x 284.0 um, widest channel 11.664 um | top-route-2 |
 | SLVT share of cells | at most 35% | 28.54% of the partition's final cells, 18.66% of the top's | bank-signoff-3, top-route-2 |
 | hold buffers | under 8% of cell area | 6.22% of the partition's final cell area, 5.11% of the top's | bank-signoff-3, top-route-2 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone at SS: insertion 294.3 ps, skew 65.5 ps. Through the hierarchy at SS: insertion 683.7 ps at the top's port input registers, partitions' registers and RAMs up to 590.5 ps, skew 171.6 ps (153.3 ps at FF) | bank-signoff-3, top-route-2 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone at SS: insertion 294.2 ps, skew 65.0 ps. Through the hierarchy at SS: insertion 683.7 ps at the top's port input registers, partitions' registers and RAMs up to 590.5 ps, skew 171.6 ps (153.3 ps at FF) | bank-signoff-3, top-route-2 |
 | scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-route-2 |
 | static IR drop | 3% a rail (1% partition, 2% top) | partition 0.565% (VDD), 0.528% (VSS); top 2.15% (VDD), 2.68% (VSS), from 10.3% in the first pass | bank-signoff-3, top-signoff-2 |
 | RC correlation | global-route wire delay within 10% median error of extraction | partition 27.0% over 29,609 nets (median signed error -0.3%; nets over 1 ps read about 0.72 of extraction), not fitted yet; top 28.4% over 57,945 nets (median signed error -7.2%) | bank-final-3, top-route-2 |
@@ -45,7 +45,7 @@ The figures come from the commits and runs named in the last column. `runs/runs.
 - 243 pins of the top are over the slew limit at the slow corner, most in the request crossbar, and the top's IR drop (2.15% VDD, 2.68% VSS) sits over the partitions, above the top's 2% share.
 - The partition misses setup by 54.5 ps from the request register into the 43 pending entries, whose broadcast net reaches the far entries at 249 ps of slew, and hold by 7.3 ps on the request data, which met hold before the ECO. Two M4 spacing markers remain at the lowest read-data pin of the upper tag RAM in each stack.
 - Global-route wire delay reads 27.0% (partition) and 28.4% (top) off extraction. The median signed error is small, but nets over 1 ps read about 0.72 of their extracted delay. The layer RC has not been fitted, and the stage margins are not set.
-- The partition's clock insertion (294 ps at the slow corner alone) is over its planned 200 ps.
+- The partition's clock insertion (294.2 ps at the slow corner alone) is over its planned 200 ps.
 - The top's own cell count (49,404) is about three times the plan's estimate, within the size check's ceiling.
 - Mutants: 28 of 30 and 17 of 20 in control at the top, 29 of 30 and 18 of 20 in the partition. The survivors are in `runs/mutants.rst`.
 
