@@ -40,4 +40,4 @@ bank-eco-4,9c3cfc6 (request nets kept from hold repair; flat timing only),sf_ban
 bank-eco-5,b6c1387 (hold false path from the request inputs in the ECO's repair),sf_bank,eco,-15.8 (own estimate),,,,2,,bank_route_3.rst
 bank-signoff-3,b6c1387,sf_bank,signoff,-54.5,-3678,-7.3,0,2,,bank_route_3.rst
 top-route-2,73280ab (final report and GDS again at b71d8b5),sf_top,detailed route,,,,0,0,,top_route_2.rst
-top-signoff-2,b71d8b5,sf_top,signoff,-263.2,-326400,-30.1,0,,,top_route_2.rst
+top-signoff-2,b71d8b5,sf_top,signoff,-263.2,-326400,-30.1,0,48751,8354.1,top_route_2.rst

@@ -263,9 +263,22 @@ figures, not traced in the layout.
 Not checked
 -----------
 
-The run's drc and mutants groups were still running when this record was
-written, with 96 of the deck's 331 windows checked, and have no result. No
-DRC verdict of the routed top has been recorded in either pass. The tree
+The run's mutants group passed after 77 minutes. Its drc group ended at
+113 minutes with four rules that stock blocks do not break, all in the power
+grid:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 7 items passed, 6760 s
+           fail rule/M4.W.3: 24 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+           fail rule/M6.W.3: 24 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+           fail rule/M7.W.3: 520 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+           fail rule/V6.S.1-2-3: 48183 of 'Min. spacing between V6 : 45nm' at (241.58, 142.02) in sf_top
+   SIGNOFF FAIL sf_top (not signed off): 21 passed; failed: macros, drc, lvs, levels, record; open: ir, slack, clocks, electrical
+
+The V6 markers lie in the M6 to M7 via arrays, the first around the spine's
+centre, which suggests that the edge rows' new connection lacks the wider cut
+pitch of the rest of the grid. That was not traced before the pass ended. The tree
 trials read placement parasitics at the slow corner only. The
 shift-mode flat sessions time every path of the mode, as sign-off's slack
 check does, including the crossings that the shift constraints leave without

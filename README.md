@@ -12,7 +12,7 @@ The design is not signed off. Both levels are written at full size and pass the 
 
 The second pass rebuilt the partition with a request budget of 800 ps outside and 170 ps inside and took it through its ECO. The first ECO's hold repair put a 128 ps delay cell on `req_valid`, which cost 134 ps of setup (bank-signoff-2). The rerun ECO leaves the request inputs out of its own hold repair, and its full `signoff run` (bank-signoff-3, b6c1387, `runs/bank_route_3.rst`) misses setup by 54.5 ps from the request register into the pending entries, and hold by 7.3 ps on the request data. It passes 24 checks, gate-level simulation, LVS, DRC and IR drop among them.
 
-The top of the second pass was placed at c82cb2f and routed to GDS at 73280ab and b71d8b5 (`runs/top_route_2.rst`). Its clock runs on an SLVT trunk from the southwest port to the spine's centre, with branches of its own for the partition clock pins and a balance to the partitions' mean register latency. Setup is repaired at placement only, since the misses after the tree sit at the partitions' request pins, where the top's cycle-1 logic is longer than its 800 ps budget. Its `signoff run` (top-signoff-2) misses setup by 263.2 ps at the partitions' request pins, misses hold by 30.1 ps on mesh inputs at the fast corner and by 438.8 ps in shift mode on the ring to mesh crossing, and misses the slew limit on 243 pins and the top's 2% IR share at 2.15% (VDD) and 2.68% (VSS). Macros, LVS, routing, gate-level simulation and equivalence pass. Its drc and mutants groups were still running when the pass ended, so no DRC verdict of the routed top has been recorded in either pass. Flat timing across both levels reads -316.3 ps of setup, and the clock through the hierarchy reaches 683.7 ps at the top's port input registers, over the 595 ps cap, with 171.6 ps of skew. Every miss stands in `signoff/pending`.
+The top of the second pass was placed at c82cb2f and routed to GDS at 73280ab and b71d8b5 (`runs/top_route_2.rst`). Its clock runs on an SLVT trunk from the southwest port to the spine's centre, with branches of its own for the partition clock pins and a balance to the partitions' mean register latency. Setup is repaired at placement only, since the misses after the tree sit at the partitions' request pins, where the top's cycle-1 logic is longer than its 800 ps budget. Its `signoff run` (top-signoff-2) misses setup by 263.2 ps at the partitions' request pins, misses hold by 30.1 ps on mesh inputs at the fast corner and by 438.8 ps in shift mode on the ring to mesh crossing, and misses the slew limit on 243 pins and the top's 2% IR share at 2.15% (VDD) and 2.68% (VSS). Macros, LVS, routing, gate-level simulation and equivalence pass. Its mutants pass. Its DRC fails on 48,183 V6 spacing markers in the grid's M6 to M7 via arrays and on 568 strap width markers, which stock blocks do not have. Flat timing across both levels reads -316.3 ps of setup, and the clock through the hierarchy reaches 683.7 ps at the top's port input registers, over the 595 ps cap, with 171.6 ps of skew. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The figures come from the commits and runs named in the last column. `runs/runs.
 
 ## Open items
 
-- The routed top's drc and mutants groups have not finished in any sign-off run. top-signoff-2 had checked 96 of the deck's 331 windows when the pass ended.
+- The top's DRC fails in its power grid: 48,183 V6 spacing markers in the M6 to M7 via arrays and 568 width markers on M4, M6 and M7 straps (top-signoff-2). The edge rows' new connection to M7 needs a wider cut pitch.
 - The top misses setup at the partitions' request pins by 263.2 ps (flat timing -316.3 ps). The path from a port FIFO through an arbiter and the request crossbar takes about 870 ps of the 800 ps that the request budget gives the top's cycle 1. Setup repair after the tree was left out, since it ran about 40 s an iteration. The path needs a shorter crossbar or a retimed grant.
 - The top's clock reaches 683.7 ps at its port input registers at the slow corner, over the 595 ps cap, with 171.6 ps of skew through the hierarchy. The trunk reaches the spine's centre in about 200 ps, and the tree builder's H-tree below it takes about 350 ps. The partitions' registers are within the cap.
 - The top's shift constraints time the ring to mesh crossing with both clocks in phase and carry none of the functional constraints' crossing exceptions, which leaves 438.8 ps of shift-mode hold misses at the synchronizers' inputs. Hold also misses by 30.1 ps at the fast corner on mesh inputs into the port input registers.
