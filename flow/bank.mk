@@ -7,7 +7,7 @@ BANK_FLOW := OMP_NUM_THREADS=$(BANK_THREADS) $(MAKE) --no-print-directory -f $(F
   DESIGN_CONFIG=flow/sf_bank/config.mk WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_THREADS)
 TECH_DIR := build/tech
 
-.PHONY: bank-base-timing bank-eco tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-abstract-place bank-abstract-route bank-check bank-image bank-early bank-ci bank-ci-checks \
+.PHONY: bank-base-timing bank-eco tech bank-synth bank-floorplan bank-place bank-report bank-abstract bank-abstract-place bank-abstract-route bank-abstract-final bank-check bank-image bank-early bank-ci bank-ci-checks \
   bank-cts bank-route bank-finish bank-stages bank-signoff bank-image-final
 
 # technology set-up
@@ -99,8 +99,8 @@ bank-image: bank-place
 	test -s $(BANK_WORK)/place.png
 
 # abstracts for the top, one session a corner
-# The top is placed against the routed partition's abstract from before its ECO, and reads the one
-# from after the ECO from its clock tree on. The placed partition's abstract serves CI's early check.
+# The top reads the abstract of the partition after its ECO at every stage. The one from before the
+# ECO can place the top early, and the placed partition's abstract serves CI's early check.
 BANK_ABSTRACT_RUN = $(BANK_FLOW) run RUN_SCRIPT=flow/sf_bank/abstract.tcl
 
 # $(call write_abstract,name,stage,database,flow settings)
@@ -121,6 +121,8 @@ bank-abstract-place: bank-place
 
 bank-abstract: bank-eco
 	$(call write_abstract,final,final,6_final.odb,FLOW_VARIANT=eco)
+
+bank-abstract-final: bank-abstract
 
 # checks
 bank-check: bank-place

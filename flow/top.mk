@@ -6,12 +6,12 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/sf_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_THREADS) OMP_NUM_THREADS=$(TOP_THREADS)
-# the partition's abstract that the top is placed against, route or place
-TOP_PLACE_ABSTRACT ?= route
+# the partition's abstract that the top is placed against, final, route or place
+TOP_PLACE_ABSTRACT ?= final
 TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/$(TOP_PLACE_ABSTRACT)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-route top-finish top-image top-signoff handoff
+  top-cts top-route top-finish top-image top-signoff handoff handoff-check handoff-check-fault
 
 top-synth: bank-abstract-$(TOP_PLACE_ABSTRACT)
 	$(TOP_PLACE_ORFS) synth
@@ -62,7 +62,7 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/floorplan
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
 
 handoff: top-finish bank-abstract
@@ -75,3 +75,39 @@ handoff: top-finish bank-abstract
 	  $(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=view_$$corner CORNERS=$$corner || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef constraints/sf_top.*.sdc $(HANDOFF)/sf_top/
+	$(MAKE) handoff-check
+
+# read-back of the views in the tools that take them, with the kit's files as the partition's flow lists them
+HANDOFF_CHECK_WORK ?= build/handoff_check
+HANDOFF_CHECK_THREADS ?= 2
+HANDOFF_BANK_DATABASE ?= build/sf_bank/results/asap7/sf_bank/eco/6_final.odb
+HANDOFF_TOP_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+bank_flow_setting = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sf_bank/config.mk \
+  WORK_HOME=build/sf_bank print-$(1) | sed -n 's/^$(1): //p')
+HANDOFF_RAM_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_64x64.lef)
+HANDOFF_RAM_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeregfile_64x64.lib)
+HANDOFF_CHECK = tclsh flow/sf_top/handoff_check.tcl --threads $(HANDOFF_CHECK_THREADS) \
+  --tech-lef $(call bank_flow_setting,TECH_LEF) \
+  --cell-lef "$(call bank_flow_setting,SC_LEF) $(filter-out $(HANDOFF_RAM_LEF),$(call bank_flow_setting,ADDITIONAL_LEFS))" \
+  --cell-liberty slow "$(call bank_flow_setting,WC_NLDM_LIB_FILES)" \
+  --cell-liberty fast "$(call bank_flow_setting,BC_NLDM_LIB_FILES)" \
+  --cell-liberty typical "$(call bank_flow_setting,TC_NLDM_LIB_FILES)" \
+  --ram-lef "$(HANDOFF_RAM_LEF)" --ram-liberty "$(HANDOFF_RAM_LIBERTY)"
+
+handoff-check:
+	$(HANDOFF_CHECK) --handoff $(HANDOFF) --work $(HANDOFF_CHECK_WORK) \
+	  --database sf_bank $(HANDOFF_BANK_DATABASE) --database sf_top $(HANDOFF_TOP_DATABASE)
+
+# the partition's LEF with one pin renamed, which its Liberty must then disagree with
+HANDOFF_FAULT = $(HANDOFF_CHECK_WORK)/fault
+$(HANDOFF_FAULT)/sf_bank/sf_bank.lef: $(HANDOFF)/sf_bank/sf_bank.lef tests/cases/checks/handoff_pin_renamed.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/checks/handoff_pin_renamed.sed $< > $@
+	! cmp -s $< $@
+	for view in $(filter-out %.lef,$(wildcard $(HANDOFF)/sf_bank/*)); do ln -sf $(abspath $$view) $(@D)/; done
+
+handoff-check-fault: $(HANDOFF_FAULT)/sf_bank/sf_bank.lef
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_FAULT) --work $(HANDOFF_FAULT) --levels sf_bank \
+	  --database sf_bank $(HANDOFF_BANK_DATABASE) > $(HANDOFF_FAULT)/check.log 2>&1; echo $$? > $(HANDOFF_FAULT)/check.status
+	cat $(HANDOFF_FAULT)/check.log
+	test "$$(cat $(HANDOFF_FAULT)/check.status)" = 1 && grep -q "^sf_bank pins slow: .* FAIL$$" $(HANDOFF_FAULT)/check.log

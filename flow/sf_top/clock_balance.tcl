@@ -6,7 +6,7 @@ estimate_parasitics -placement
 # branches
 # The tree builder balances each listed net alone, and the taps differ in sinks and depth, as do the
 # clock gates' trees and the registers' tree below one tap. Every branch that leaves a tap, and each
-# port branch, is brought to the latest branch's mean arrival, or 20 ps ahead of it for the port
+# port and edge branch, is brought to the latest branch's mean arrival, or 20 ps ahead of it for the port
 # branches, by small buffers at its input, one a round.
 set ::register_pins [register_clock_pins]
 
@@ -42,6 +42,9 @@ foreach tap $::clock_taps {
 }
 foreach net $::clock_port_taps {
   lappend branches [list [[[$net getFirstOutput] getInst] findITerm A] 20]
+}
+foreach net $::clock_edge_taps {
+  lappend branches [list [[[$net getFirstOutput] getInst] findITerm A] 0]
 }
 
 proc branch_arrivals { branches } {

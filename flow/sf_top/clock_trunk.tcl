@@ -143,9 +143,56 @@ foreach tap $::clock_taps {
 }
 utl::info FLW 939 "[llength [join [lmap net $::clock_port_taps { lrange [$net getITerms] 1 end }]]] port input registers on [llength $::clock_port_taps] branches"
 
+# port output registers at the edges
+# The port output registers beside their pins lie up to 130 um from the spine, past a partition that
+# leaves the top only M7. Clustered with a tap's other sinks, their leaf nets reached that far on thin
+# layers, and global route read 135 ps of wire on one leaf at the fast corner. Each tap's edge group
+# gets a buffer at the tap that drives one wire to a buffer among the registers, and the tree builder
+# grows the group's tree below that.
+set edge_groups [dict create]
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  if { [$inst getName] ni $port_outputs } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { $y >= $row_bottom && $y + [[$inst getMaster] getHeight] <= $row_top } {
+    continue
+  }
+  set tap_net [$iterm getNet]
+  set side [expr { $y > $spine_y ? "north" : "south" }]
+  dict lappend edge_groups "[$tap_net getName] $side" $iterm
+}
+set ::clock_edge_taps {}
+set edge_nets {}
+dict for {key iterms} $edge_groups {
+  lassign $key tap_name side
+  set tap_buffer [[[$block findNet $tap_name] getFirstOutput] getInst]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set x [expr { $x / [llength $iterms] }]
+  set y [expr { $y / [llength $iterms] }]
+  set name [$tap_buffer getName]_$side
+  set wire_net [add_buffer $name $::clock_trunk_buffer [[$tap_buffer findITerm A] getNet] \
+    {*}[$tap_buffer getLocation]]
+  set edge_net [add_buffer ${name}_edge $::clock_trunk_buffer $wire_net $x $y]
+  foreach iterm $iterms {
+    $iterm connect $edge_net
+  }
+  lappend ::clock_edge_taps $wire_net
+  lappend edge_nets $edge_net
+}
+utl::info FLW 944 "[llength [join [dict values $edge_groups]]] port output registers at the edges on [llength $edge_nets] branches"
+detailed_placement
+
 # The tree builder builds only the nets listed: the taps and port branches, the clock gates' outputs
 # below them and the ring clock. Listed without the taps, it would buffer the trunk again.
-set tree_nets [lmap net $::clock_port_taps { $net getName }]
+set tree_nets [concat [lmap net $::clock_port_taps { $net getName }] [lmap net $edge_nets { $net getName }]]
 foreach tap $::clock_taps {
   set net [lindex $tap 0]
   lappend tree_nets [$net getName]
