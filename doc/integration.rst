@@ -192,3 +192,66 @@ netlist     Verilog of the top and of ``sf_bank``
 SPEF        parasitics of the top and of ``sf_bank``
 SDC         the ``func`` and ``shift`` modes
 ==========  ===================================================================
+
+Read-back of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with ``make handoff-check``, which reads every view
+back into the tool that takes it and fails where one does not read. Each
+reading is an OpenROAD session of its own, given the kit's technology LEF,
+cell LEF and cell Liberty as the partition's flow lists them. The GDS is read
+with the KLayout Python module. Every check prints one line ending in PASS or
+FAIL, and the run ends with ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL``
+and exits with 1 on a failure. A view that is missing, or a session that stops
+before it reports, fails the checks it would have made. The check reads the
+views in ``build/handoff`` unless ``HANDOFF`` names another folder.
+
+==========================  ==========================================  ==============================================
+view                        read with                                   checked
+==========================  ==========================================  ==============================================
+LEF                         the kit's technology and cell LEF           read without a warning, one macro of class
+                                                                        BLOCK named for the level, of the size of
+                                                                        the die in the level's final database
+Liberty, each corner        the LEF above, one corner a session         every signal pin is a LEF pin of the same
+                                                                        direction, and the reverse. Every clock pin
+                                                                        has setup, hold and clock-to-output arcs.
+netlist                     the kit's slow Liberty and the macros'      read and linked without a warning, every
+                            views, the kit's RAMs for ``sf_bank`` and   instance with a signal pin has a Liberty cell
+                            the hand-off views of ``sf_bank`` for
+                            ``sf_top``
+SDC, each mode              the netlist above                           read without a warning, no unconstrained
+                                                                        endpoint and no register without a clock
+SPEF                        the netlist and SDC above                   read without a warning, so every net and pin
+                                                                        that it names is in the netlist
+``sf_bank`` in ``sf_top``   the hand-off LEF of ``sf_bank`` and its     every ``u_bank`` instance of the top's
+                            Liberty at every corner, as the top's flow  netlist links to them, and each of its
+                            reads them, with the top's netlist          signal pins is connected
+GDS                         KLayout                                     one top cell, named for the level, whose
+                                                                        bounding box matches the LEF to 1 nm
+==========================  ==========================================  ==============================================
+
+The netlist sessions also print the setup and hold WNS of each mode at the
+slow corner. These figures are for information only. The timing of record
+reads both levels in one flat session at every corner (``make timing-checks``).
+The SDC is read as that flat timing reads it, with the test enable of every
+clock gate held low, because OpenSTA's model of the kit's clock gate passes
+no clock edge while it is high. The warnings that this hold gives on those
+pins in the ``shift`` mode are not counted.
+
+``write_timing_model`` gives the supply nets ``VDD`` and ``VSS`` as plain
+input pins of each Liberty view, with no ``pg_pin`` group. The check matches
+them by name to the LEF's supply pins and does not count them as signal pins.
+A tool that takes supply pins only from ``pg_pin`` groups will see two extra
+inputs on each view.
+
+Some properties are not read back. The GDS is checked only for its top cell
+and outline. It is not merged with the kit's cell layouts, compared with the
+LEF's pins or checked for DRC and LVS here, which sign-off does. The SPEF is
+read and matched to the netlist, but its parasitics are not compared with
+another extraction. The arcs of each Liberty view are counted, not compared
+with the flat timing of the level.
+
+``make handoff-check-fault`` gives the check a copy of the partition's LEF in
+which one pin is renamed, written at test time from the real view. It passes
+only when the check exits with 1 and both the partition's pin comparison and
+the top's link of its partitions fail.

@@ -98,16 +98,21 @@ handoff-check:
 	$(HANDOFF_CHECK) --handoff $(HANDOFF) --work $(HANDOFF_CHECK_WORK) \
 	  --database sf_bank $(HANDOFF_BANK_DATABASE) --database sf_top $(HANDOFF_TOP_DATABASE)
 
-# the partition's LEF with one pin renamed, which its Liberty must then disagree with
+# The partition's LEF with one pin renamed, beside its other views and the top's. The partition's Liberty
+# and the top's netlist must both disagree with it.
 HANDOFF_FAULT = $(HANDOFF_CHECK_WORK)/fault
 $(HANDOFF_FAULT)/sf_bank/sf_bank.lef: $(HANDOFF)/sf_bank/sf_bank.lef tests/cases/checks/handoff_pin_renamed.sed
 	mkdir -p $(@D)
 	sed -f tests/cases/checks/handoff_pin_renamed.sed $< > $@
 	! cmp -s $< $@
 	for view in $(filter-out %.lef,$(wildcard $(HANDOFF)/sf_bank/*)); do ln -sf $(abspath $$view) $(@D)/; done
+	ln -sfn $(abspath $(HANDOFF)/sf_top) $(HANDOFF_FAULT)/sf_top
 
 handoff-check-fault: $(HANDOFF_FAULT)/sf_bank/sf_bank.lef
-	$(HANDOFF_CHECK) --handoff $(HANDOFF_FAULT) --work $(HANDOFF_FAULT) --levels sf_bank \
-	  --database sf_bank $(HANDOFF_BANK_DATABASE) > $(HANDOFF_FAULT)/check.log 2>&1; echo $$? > $(HANDOFF_FAULT)/check.status
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_FAULT) --work $(HANDOFF_FAULT) \
+	  --database sf_bank $(HANDOFF_BANK_DATABASE) --database sf_top $(HANDOFF_TOP_DATABASE) \
+	  > $(HANDOFF_FAULT)/check.log 2>&1; echo $$? > $(HANDOFF_FAULT)/check.status
 	cat $(HANDOFF_FAULT)/check.log
-	test "$$(cat $(HANDOFF_FAULT)/check.status)" = 1 && grep -q "^sf_bank pins slow: .* FAIL$$" $(HANDOFF_FAULT)/check.log
+	test "$$(cat $(HANDOFF_FAULT)/check.status)" = 1
+	grep -q "^sf_bank pins slow: .* FAIL$$" $(HANDOFF_FAULT)/check.log
+	grep -q "^sf_top partition: .* FAIL$$" $(HANDOFF_FAULT)/check.log

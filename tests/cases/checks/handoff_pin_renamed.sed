@@ -1,0 +1,1 @@
+s/^\(  PIN\|  END\) cfg_inject$/\1 cfg_inject_renamed/
