@@ -11,8 +11,8 @@ all: bank-place top-place
 
 # Both levels to GDS, ECO included, sign-off at each level and the project's own target checks. With -k
 # every check runs and each failure is listed, since the failures of this run are the next work.
-SIGNOFF_TARGETS := bank-signoff top-signoff own-checks check-scan-bank check-scan-top check-scan-fault timing-checks \
-  check-rc-bank check-rc-top check-rc-fault model top-place-report
+SIGNOFF_TARGETS := bank-signoff top-signoff top-place-report bank-stages check-margins check-margins-fault own-checks check-scan-bank check-scan-top check-scan-fault timing-checks \
+  check-rc-bank check-rc-top check-rc-fault model
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_TARGETS)

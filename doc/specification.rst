@@ -583,8 +583,37 @@ must agree with the extracted delay within 10% median error, at both levels.
 
 Placement, clock tree and global route each have a setup margin. At both
 levels, the drop from each stage's WNS to the sign-off WNS must stay within
-that stage's margin. The margins are set from the first full run and are
-handed over with their correlation data.
+that stage's margin. A drop is the stage's WNS less the sign-off WNS, so it is
+negative where sign-off reads better than the stage. Each stage repairs setup
+to its own margin, so that a drop within the margin leaves sign-off met.
+
+The margins rest on the first runs with the fitted layer RC. The partition's
+third pass (bank-place-7, bank-cts-4, bank-grt-4) gave the stage figures
+below. Its sign-off read +13.8 ps before the ECO and +37.3 ps after it
+(bank-signoff-5).
+
+=============  ==========  ===================  ==================  ======
+stage          stage WNS   drop to pre-ECO      drop to sign-off    margin
+=============  ==========  ===================  ==================  ======
+placement      +7.8 ps     -6.0 ps              -29.5 ps            0 ps
+clock tree     +11.2 ps    -2.6 ps              -26.1 ps            10 ps
+global route   -0.3 ps     -14.1 ps             -37.6 ps            0 ps
+=============  ==========  ===================  ==================  ======
+
+Every drop is negative, since the estimates before routing read the many
+short nets slower than extraction does (run record Layer RC fitted to
+extraction). One run gives no spread, so each margin keeps a guard of at
+least 6 ps over the largest drop before the ECO, and the clock tree's keeps
+10 ps because its repair ends before hold buffers and the detailed route add
+load. The top uses the same margins, and its own drops are held to them by
+the same check. The partition's placement repairs no setup. Its placed WNS
+stood above the margin in its one run with the fitted RC, and a run that
+places below it is seen only by the check.
+
+The margins stand in ``flow/common/stage_margins.mk``, which both flows read.
+``make check-margins`` reads each stage's WNS and the sign-off WNS of the
+same run at both levels and fails where a drop exceeds its stage's margin.
+It writes the table of drops that is handed over with the margins.
 
 Sizes
 -----

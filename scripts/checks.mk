@@ -66,3 +66,29 @@ check-utilization-fault:
 
 check-channels-fault:
 	$(call expect_failure,$(CHECK_OPENROAD) scripts/channel_width.py $(CHECK_CASES)/channels_too_wide.def --lef $(CHECK_CASES)/sf_bank_outline.lef,channels_fault,CHANNEL WIDTH)
+
+# stage margins
+# Each stage's WNS at both levels against the sign-off WNS of the same run. The partition's stage
+# figures come from make bank-stages, the top's from its flow logs and placed report.
+MARGIN_BANK_LOGS := build/sf_bank/logs/asap7/sf_bank/base
+MARGIN_TOP_LOGS := build/sf_top/logs/asap7/sf_top/base
+MARGIN_INPUTS = \
+  --stage sf_bank place $(MARGIN_BANK_LOGS)/stage_place.log \
+  --stage sf_bank cts $(MARGIN_BANK_LOGS)/stage_cts.log \
+  --stage sf_bank route $(MARGIN_BANK_LOGS)/stage_route.log \
+  --signoff sf_bank build/signoff/sf_bank.full/report.json \
+  --stage sf_top place $(MARGIN_TOP_LOGS)/3_report.log \
+  --stage sf_top cts $(MARGIN_TOP_LOGS)/4_1_cts.log \
+  --stage sf_top route $(MARGIN_TOP_LOGS)/5_1_grt.log \
+  --signoff sf_top build/signoff/sf_top.full/report.json
+
+.PHONY: check-margins check-margins-fault
+
+check-margins:
+	mkdir -p $(CHECK_WORK)
+	python3 scripts/stage_margins.py --margins flow/common/stage_margins.mk $(MARGIN_INPUTS) \
+	  --table $(CHECK_WORK)/stage_margins.csv
+
+check-margins-fault:
+	$(call expect_failure,python3 scripts/stage_margins.py --margins $(CHECK_CASES)/stage_margins_tight.mk \
+	  $(MARGIN_INPUTS),margins_fault,STAGE MARGINS)

@@ -6,7 +6,11 @@ if { $source == "global" } {
   # The guides file gives no parasitics, so the stage's database is routed again with the flow's settings.
   load_design 5_1_grt.odb 5_1_grt.sdc
   source $::env(FASTROUTE_TCL)
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set route_args $::env(GLOBAL_ROUTE_ARGS)
+  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 } {
+    lappend route_args -resistance_aware
+  }
+  global_route {*}$route_args
   estimate_parasitics -global_routing
 } else {
   load_design 6_final.odb 6_final.sdc

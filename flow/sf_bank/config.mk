@@ -90,12 +90,14 @@ export FUNC_SDC = $(PROJECT_DIR)/constraints/sf_bank.func.sdc
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/sf_bank.shift.sdc
 export CTS_SETUP_REPAIR = 1
 export CTS_HOLD_REPAIR = 1
-export CTS_SETUP_MARGIN = 10
+include $(PROJECT_DIR)/flow/common/stage_margins.mk
+export CTS_SETUP_MARGIN = $(STAGE_MARGIN_sf_bank_cts)
 export CTS_HOLD_MARGIN = 10
 # Hold from the request pins is repaired at their capture registers, not on the shared req_valid net.
 export HOLD_CAPTURE_INPUTS = req_valid req_data[*]
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/scan_enable_buffer.tcl
+export SETUP_SLACK_MARGIN = $(STAGE_MARGIN_sf_bank_route)
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/decap.tcl
 include $(PROJECT_DIR)/flow/common/fill.mk

@@ -41,6 +41,8 @@ override export DONT_USE_CELLS = $(filter-out DFFASRHQNx1_%,$(file < $(TECH_DIR)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/sf_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/sf_bank_fast.lib
+# read only by the hand-off's typical view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/sf_bank_typical.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/tech/layer_rc_fitted.tcl
 
 # floorplan
@@ -58,6 +60,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+include $(PROJECT_ROOT)/flow/common/stage_margins.mk
+export PLACE_SETUP_MARGIN = $(STAGE_MARGIN_sf_top_place)
 # repair to a fifth below the Liberty limits, which routed wires eat into
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -90,14 +94,19 @@ export SHIFT_SDC = $(PROJECT_ROOT)/constraints/sf_top.shift.sdc
 # partitions. With that cycle ending at the spine's request registers, each stage repairs setup again.
 export CTS_SETUP_REPAIR = 1
 export CTS_HOLD_REPAIR = 1
-export CTS_SETUP_MARGIN = 10
+export CTS_SETUP_MARGIN = $(STAGE_MARGIN_sf_top_cts)
 export CTS_HOLD_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # routing
+# Over a partition the top has M7 alone, and long nets elsewhere fell to M2 and M3. Resistance-aware
+# layer assignment took the tree stage of top-cts-8 from -88.6 to -58.0 ps of setup and from -65.2 to
+# -16.8 ps of hold at global route, before any repair.
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_buffer.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+export GRT_SETUP_MARGIN = $(STAGE_MARGIN_sf_top_route)
 export GRT_HOLD_MARGIN = 5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
 include $(PROJECT_ROOT)/flow/common/fill.mk

@@ -4,7 +4,7 @@ estimate_parasitics -placement
 
 # The crossbar into the corner partitions is about ten gates deep after the arbitration, and the
 # placement alone leaves it 100 ps short. Repair here lets the placed figure include sizing and buffering.
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

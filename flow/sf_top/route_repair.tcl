@@ -10,7 +10,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # setup
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
