@@ -18,14 +18,19 @@ proc repair_hold_in_both_modes { margin parasitics } {
 # The inputs named in HOLD_CAPTURE_INPUTS get their delay cells at the capture pins, and the general
 # repair leaves their paths alone, since it can put one delay cell ahead of an input's whole fanout.
 proc repair_hold_in_mode { margin hold_buffers parasitics } {
+  # A cap on the delay cells ends a repair that keeps inserting cells on misses it cannot mend.
+  set cap {}
+  if { [info exists ::env(HOLD_BUFFER_PERCENT)] } {
+    set cap [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+  }
   if { ![info exists ::env(HOLD_CAPTURE_INPUTS)] } {
-    repair_timing -hold -hold_margin $margin -verbose
+    repair_timing -hold -hold_margin $margin {*}$cap -verbose
     return
   }
   set inputs [get_ports $::env(HOLD_CAPTURE_INPUTS)]
   repair_hold_at_capture $inputs $margin $hold_buffers $parasitics
   set_false_path -hold -from $inputs
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin {*}$cap -verbose
   unset_path_exceptions -hold -from $inputs
 }
 

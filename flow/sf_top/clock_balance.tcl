@@ -170,3 +170,7 @@ estimate_parasitics -placement
 latency_gap $top_registers $bank_clock_pins $bank_register_latency
 
 source $::env(PROJECT_ROOT)/flow/common/clock_repair.tcl
+
+# hold misses left after the repair
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1

@@ -96,6 +96,8 @@ export CTS_SETUP_REPAIR = 1
 export CTS_HOLD_REPAIR = 1
 export CTS_SETUP_MARGIN = $(STAGE_MARGIN_sf_top_cts)
 export CTS_HOLD_MARGIN = 10
+# In top-cts-9 hold repair stood at 201 ps of total from its 490th delay cell to its 860th.
+export HOLD_BUFFER_PERCENT = 3
 export SKIP_REPORT_METRICS = 1
 
 # routing
