@@ -96,7 +96,10 @@ export CTS_SETUP_REPAIR = 1
 export CTS_HOLD_REPAIR = 1
 export CTS_SETUP_MARGIN = $(STAGE_MARGIN_sf_top_cts)
 export CTS_HOLD_MARGIN = 10
-# In top-cts-9 hold repair stood at 201 ps of total from its 490th delay cell to its 860th.
+# In top-cts-9 hold repair stood at 201 ps of total from its 490th delay cell to its 860th, on the
+# nine chains' first registers, whose scan input the scan_in port drives with no hold margin to spare.
+# Those misses are mended at the capture pins, and the cap ends any other repair that stalls.
+export HOLD_CAPTURE_INPUTS = scan_in[*]
 export HOLD_BUFFER_PERCENT = 3
 export SKIP_REPORT_METRICS = 1
 
