@@ -11,7 +11,7 @@ TOP_PLACE_ABSTRACT ?= final
 TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/$(TOP_PLACE_ABSTRACT)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-route top-finish top-image top-signoff handoff handoff-check handoff-check-fault
+  top-cts top-grt top-route top-finish top-image top-signoff handoff handoff-check handoff-check-fault
 
 top-synth: bank-abstract-$(TOP_PLACE_ABSTRACT)
 	$(TOP_PLACE_ORFS) synth
@@ -39,8 +39,15 @@ top-check-floorplan: top-place
 top-cts: top-place bank-abstract
 	$(TOP_ORFS) cts
 
-top-route: top-cts
-	$(TOP_ORFS) route
+# Detailed routing runs on more threads than the other stages, each count fixed, so that a rebuild
+# repeats the run exactly.
+TOP_ROUTE_THREADS ?= 12
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-route: top-grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) route
 
 top-finish: top-route
 	$(TOP_ORFS) finish
