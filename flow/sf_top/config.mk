@@ -112,6 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_buffer.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 export GRT_SETUP_MARGIN = $(STAGE_MARGIN_sf_top_route)
+# Each setup move at global route reroutes its nets, about 12 s an iteration on 6 threads. In top-grt-4
+# the repair held at -35.2 ps on an edge branch's snoop output register for 60 iterations while the total
+# fell 0.85 ns, with 665 endpoints to go, so the repair is bounded.
+export GRT_SETUP_ITERATIONS = 150
 export GRT_HOLD_MARGIN = 5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
 include $(PROJECT_ROOT)/flow/common/fill.mk

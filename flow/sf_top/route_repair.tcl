@@ -14,7 +14,7 @@ global_route -end_incremental {*}$::route_aware -congestion_report_file $::env(R
 
 # setup
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$::route_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
