@@ -302,11 +302,16 @@ middle line, 59.8 um apart, fed by a balanced buffer tree from the trunk's
 end. The tree builder works only below the taps and the clock gates. The
 port input registers are gathered beside their taps on branches of their
 own, 20 ps ahead of the other registers, which keeps their hold on the mesh
-inputs without delay cells. Inside each partition a tree of SLVT buffers,
+inputs without delay cells. The port output registers stay beside their
+pins at the north and south edges, up to 130 um from the spine. Each tap's
+registers at an edge hang on a branch of their own, a buffer at the tap that
+drives one wire across the partition on M7 to a buffer among the registers,
+and the tree builder grows their tree below that. Inside each partition a tree of SLVT buffers,
 built from its clock pin, reaches the partition's registers and macros.
 
-After the tree, every branch that leaves a tap is brought to the latest
-branch's mean arrival with small delay buffers. Then the two sides are
+After the tree, every branch that leaves a tap, and every port and edge
+branch, is brought to the latest branch's mean arrival with small delay
+buffers. Then the two sides are
 balanced on the partitions' mean register latency, which the partition's
 abstract states, rather than on its latest sink, which is a RAM clock. A
 chain of buffers at the trunk's end delays whichever side arrives early.

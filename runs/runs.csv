@@ -57,3 +57,7 @@ top-place-13,d7ca3c9 (scan chains start beside scan_in),sf_top,place,-1.9,-4.8,,
 bank-signoff-4,10adc3e,sf_bank,signoff,+37.3,0,+9.4,0,0,4806.4,signoff.rst
 bank-signoff-5,a6b896b (same database; stale pending rows removed),sf_bank,signoff,+37.3,0,+9.4,0,0,4806.4,signoff.rst
 top-grt-3,9d6871f (setup repair at iteration 200 of its run; hold repair not reached),sf_top,global route,-88.6 (-21.7 after 200 repair iterations),-14125.7 (-1067.7),-65.2,0,,,top_route_3.rst
+top-place-14,e0a6479 (partition views of bank-eco-6 at every stage),sf_top,place,-2.3,-10.4,,,,,top_route_4.rst
+top-cts-9,e0a6479 (edge branches; stopped in hold repair at its 1020th delay cell),sf_top,cts,-66.7 (+11.2 after repair),-18151.9,-54.3,,,,top_route_4.rst
+top-cts-10,958e2d5 (scan inputs' hold at the capture pins; hold repair capped),sf_top,cts,-66.7 (+11.3 after repair),-18151.9,-54.3 (+9.1 after repair),,,,top_route_4.rst
+top-grt-4,24482d7 (resistance-aware; stopped in setup repair at its 62nd iteration),sf_top,global route,-104.9 (-37.7 after slew repair; -35.2 at iteration 62),-4578.9 (-3732.7),-43.8,0,,,top_route_4.rst

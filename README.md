@@ -58,14 +58,15 @@ The project needs these tools, all on the machine's image: the `signoff` command
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: lock, bench with coverage and mutants at both levels, model tests, the four-state reset check, the partition through placement with its checks, and `signoff run --early` on both levels |
-| `make signoff` | both levels to GDS with the partition's ECO, `signoff run` at each level, and the project's own checks (reset, SLVT share, hold buffers, utilization, channels, scan shift, flat timing, insertion and skew through the hierarchy, wire-delay correlation), each with its failing case |
+| `make signoff` | both levels to GDS with the partition's ECO, `signoff run` at each level, and the project's own checks (reset, SLVT share, hold buffers, utilization, channels, scan shift, flat timing, insertion and skew through the hierarchy, stage margins, wire-delay correlation), each with its failing case |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 | `make bank-place`, `make bank-finish`, `make bank-eco` | the partition through placement, to GDS, and the ECO on sign-off's extraction |
-| `make bank-abstract-route`, `make bank-abstract` | the partition's LEF and timing views for the top, one session a corner, from the routed database before the ECO (the top's placement reads these) and after it (the top's tree and later stages) |
-| `make top-place`, `make top-finish` | the top through placement and to GDS |
-| `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints) |
+| `make bank-abstract` | the partition's LEF and timing views for the top, one session a corner, from the database after the ECO, which every stage of the top reads (`make bank-abstract-route` writes them from the database before the ECO) |
+| `make top-place`, `make top-grt`, `make top-finish` | the top through placement, through global route, and to GDS (detailed route on 12 threads, the other stages on 6) |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints), each read back by `make handoff-check` in the tool that takes it |
 | `make own-checks` | the project's own target checks |
+| `make check-margins` | each stage's setup WNS at both levels against the sign-off WNS of the same run, failing where a drop exceeds the stage's margin in `flow/common/stage_margins.mk` |
 | `make check-rc-bank`, `make check-rc-top` | wire delay at global route against the final extraction, net by net, with the median error against the specification's 10% |
 
 ## Documents
