@@ -84,9 +84,9 @@ reach the registers directly, bypassing the synchronizers.
 Outline and pins
 ----------------
 
-The block's outline is a 2:1 rectangle of about 556 by 278 um (an estimate
-until the partitions are measured). Every signal pin is on the north, south
-or west edge.
+The block's outline is 569.808 by 285.120 um (162,463 um2), a ratio of
+1.998, around eight partitions of 129.6 by 110.43 um. Every signal pin is on
+the north, south or west edge.
 
 ======================  =====  ================================================
 edge and place          layer  pins
@@ -172,8 +172,12 @@ chains 0 to 7 carry the mesh ports' budgets in the functional mode, since the
 scan flop's scan input is timed whatever ``scan_en`` holds.
 
 ``scan_en`` is also the test enable of every clock gate, so all gated clocks
-run during shift. ``scan_mode`` bypasses the reset synchronizers. The chain
-lengths follow from the scan-inserted netlist and are given with it.
+run during shift. ``scan_mode`` bypasses the reset synchronizers.
+
+As stitched on the placed top of top-place-14, chains 0 to 7 each hold
+7,184 or 7,185 registers, which are 1,023 or 1,024 of the top's and the
+partition's 6,161 in its four chains of 1,540 and 1,541. Chain 8 holds the
+133 ring registers. A full load takes 7,185 shift cycles.
 
 Hand-off views
 --------------
