@@ -192,5 +192,27 @@ buffers on 278 nets, which left setup at -37.7 ps on 665 endpoints with
 Each setup move reroutes its nets, about 12 s an iteration here, and for 60
 iterations the worst stood at -35.2 ps on an edge branch's snoop output
 register. The run was stopped there, and the setup repair at global route is
-now bounded to 150 iterations (a0b3cdf). top-grt-5 runs the stage again with
-that bound.
+now bounded to 150 iterations (a0b3cdf).
+
+top-grt-5 ran the stage again with that bound and followed top-grt-4 to the
+150th iteration. The repair's last pass of threshold-voltage swaps (523 of
+its 581 resizes) then closed setup, and hold repair placed one delay cell at
+a capture pin and 76 elsewhere in functional mode, with none in shift mode.
+
+.. code-block:: text
+
+       130* | ... |  -35.205 |   -42925.9 |    -1632.5 |    665 | g_snoop\[3\].u_snoop/snoop_data\[1\]$_DFF_P_/D
+      final | ... |    2.322 |   -42486.8 |        0.0 |      0 | g_request\[4\].u_register/req_data\[16\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 581 instances: 58 up, 0 up match, 0 down, 523 VT
+   [INFO RSZ-0046] Found 91 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 76 hold buffers.
+   worst slack max 1.7
+   worst slack min 5.0
+
+=================  ==========  ==========  ==========
+top-grt-5          setup WNS   setup TNS   hold WNS
+=================  ==========  ==========  ==========
+before repair      -104.9 ps   n/a         -43.8 ps
+after slew repair  -37.7 ps    -4.58 ns
+after repair       +1.7 ps     0           +5.0 ps
+=================  ==========  ==========  ==========
