@@ -216,3 +216,22 @@ before repair      -104.9 ps   n/a         -43.8 ps
 after slew repair  -37.7 ps    -4.58 ns
 after repair       +1.7 ps     0           +5.0 ps
 =================  ==========  ==========  ==========
+
+Detailed route
+--------------
+
+top-route-3 routes top-grt-5's database in detail on 12 threads (a2f91d8). Its
+first pass ended with 33,210 violations, against 36,282 in top-route-2, and
+the run was still in its optimization passes when this record was written.
+
+Not run
+-------
+
+The top of this pass has no detailed route, final report or sign-off yet,
+so flat timing, the clock through the hierarchy on routed parasitics, the
+grid's DRC and IR drop, the scan shift simulation, the wire correlation and
+the stage margins' check on the top are still to come. The edge branches
+keep the port output registers' clock wires short, but global route still
+reads their branches apart from the spine's, and the tree stage's setup
+repair (50 minutes) and the scan inputs' capture repair (12 minutes) are the
+slowest steps before routing.
