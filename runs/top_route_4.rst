@@ -220,15 +220,29 @@ after repair       +1.7 ps     0           +5.0 ps
 Detailed route
 --------------
 
-top-route-3 routes top-grt-5's database in detail on 12 threads (a2f91d8). Its
-first pass ended with 33,210 violations, against 36,282 in top-route-2, and
-the run was still in its optimization passes when this record was written.
+top-route-3 routed top-grt-5's database in detail on 12 threads (a2f91d8) in
+1 h 05 min, with no violation left after its optimization passes, against
+about 100 minutes on 6 threads for top-route-2. Its first pass ended with
+33,210 violations, against 36,282 in top-route-2. The router's peak memory
+was 41.1 GB of the machine's 47 GB, so nothing else large can run beside it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33210.
+   [INFO DRT-0199]   Number of violations = 8430.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:05:40[h:]min:sec. CPU time: user 38066.62 sys 1095.50 (993%). Peak memory: 41093676KB.
+
+The final report's own drop analysis read 3.14% on VDD and 3.61% on VSS.
+That analysis is the flow's, with its own feed points, not sign-off's with
+the bump array, whose estimate on the grid alone was 0.96% and 1.36%
+(run record Top power grid), so it is not the figure of record.
 
 Not run
 -------
 
-The top of this pass has no detailed route, final report or sign-off yet,
-so flat timing, the clock through the hierarchy on routed parasitics, the
+The top of this pass has no sign-off yet, so flat timing, the clock through the hierarchy on routed parasitics, the
 grid's DRC and IR drop, the scan shift simulation, the wire correlation and
 the stage margins' check on the top are still to come. The edge branches
 keep the port output registers' clock wires short, but global route still
