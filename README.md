@@ -14,7 +14,7 @@ The second pass took both levels to GDS again with a full `signoff run` at each 
 
 The partition of the third pass is signed off: its `signoff run` gives SIGNOFF PASS (bank-signoff-5, on the database of 10adc3e with the stale pending rows removed at a6b896b), with setup +37.3 ps and hold +9.4 ps at every corner, no slew miss, DRC, LVS, IR drop 0.542%, mutants, gate-level runs and equivalence. Its own checks pass too (flat timing, clock 259.7 ps insertion and 58.2 ps skew alone, SLVT 29.58%, hold buffers 6.26%, utilization 52.33%), except the wire-delay correlation.
 
-The top of the third pass was placed at 2e31258 (top-place-12) and taken through the new tree and global route (top-cts-8, top-grt-3) against views of the partition's placement and tree stages. It has since been built again from synthesis against the signed-off partition's final views at every stage (`runs/top_route_4.rst`): placed at -2.3 ps with ideal clocks (top-place-14), with its tree at +11.3 ps of setup and +9.1 ps of hold after repair (top-cts-10), and globally routed with no overflow (top-grt-4 and top-grt-5). The top has not been signed off in this pass, so the top's sign-off figures below are still the second pass's.
+The top of the third pass was placed at 2e31258 (top-place-12) and taken through the new tree and global route (top-cts-8, top-grt-3) against views of the partition's placement and tree stages. It has since been built again from synthesis against the signed-off partition's final views at every stage (`runs/top_route_4.rst`): placed at -2.3 ps with ideal clocks (top-place-14), with its tree at +11.3 ps of setup and +9.1 ps of hold after repair (top-cts-10), globally routed with no overflow at +1.7 ps of setup and +5.0 ps of hold after repair (top-grt-5), and routed in detail with no violation (top-route-3, at bb6df9c's flow). The top has not been signed off in this pass, so the top's sign-off figures below are still the second pass's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,9 +27,9 @@ The top of the third pass was placed at 2e31258 (top-place-12) and taken through
 | partition utilization | 52% | 52.33% placed | bank-place-7 |
 | partition cells (plan) | about 26,000 | 26,399 after synthesis | bank-signoff-4 |
 | top cells without partitions (plan) | about 16,000 | 48,789 after synthesis | top-place-12 |
-| die outline | 2:1 rectangle, channels at most 12 um, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 x 110.43 um (14,311.7 um2); top 569.808 x 285.120 um (162,463 um2), widest channel 11.664 um in the second pass | bank-signoff-4, top-place-12, top-route-2 |
-| SLVT share of cells | at most 35% | 29.58% of the partition's final cells, 18.66% of the top's | bank-signoff-4, top-route-2 |
-| hold buffers | under 8% of cell area | 6.26% of the partition's final cell area, 5.11% of the top's | bank-signoff-4, top-route-2 |
+| die outline | 2:1 rectangle, channels at most 12 um, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 x 110.43 um (14,311.7 um2); top 569.808 x 285.120 um (162,463 um2), widest channel 11.664 um | bank-signoff-4, top-place-12, top-route-3 |
+| SLVT share of cells | at most 35% | 29.58% of the partition's final cells, 24.61% of the top's | bank-signoff-4, top-route-3 |
+| hold buffers | under 8% of cell area | 6.26% of the partition's final cell area, 1.46% of the top's | bank-signoff-4, top-route-3 |
 | clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone at SS: insertion 259.7 ps, skew 58.2 ps. Through the hierarchy, the new tree on the placed top estimates 584.8 ps and 80.8 ps (placement parasitics, second pass's partition views); the routed figures are the second pass's, 683.7 ps and 171.6 ps | bank-signoff-4, runs/top_clock_tree_2.rst, top-route-2 |
 | scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-route-2 |
 | static IR drop | 3% a rail (1% partition, 2% top) | partition 0.542%; top 2.15% (VDD) and 2.68% (VSS) on the second pass's grid, which the new grid estimates at 0.96% and 1.36% | bank-signoff-4, top-signoff-2, runs/top_grid.rst |
@@ -40,7 +40,7 @@ The figures come from the commits and runs named in the last column. `runs/runs.
 
 ## Open items
 
-- The top on the signed-off partition (`runs/top_route_4.rst`) is not yet signed off. Its sign-off rows in `signoff/pending` still carry the second pass's figures (setup -263.2 ps at the partitions' request pins, 243 slew misses, IR 2.15% and 2.68%, grid DRC, the clock through the hierarchy), and each names the change of the third pass that addresses it. Its full `signoff run` with `--record`, flat timing, the clock through the hierarchy, the scan shift simulation and the wire correlation on the routed top are the next runs.
+- The top on the signed-off partition (`runs/top_route_4.rst`) is routed with no router violation (top-route-3) but not yet signed off. Its sign-off rows in `signoff/pending` still carry the second pass's figures (setup -263.2 ps at the partitions' request pins, 243 slew misses, IR 2.15% and 2.68%, grid DRC, the clock through the hierarchy), and each names the change of the third pass that addresses it. Its full `signoff run` with `--record`, flat timing, the clock through the hierarchy, the scan shift simulation and the wire correlation on the routed top are the next runs.
 - Global route reads the top's clock branches apart: after the tree stage's +11.3 ps, global route read -104.9 ps before repair, mostly between snoop output registers on the edge branches and the decision buffers that feed them. Repair closed it at global route (+1.7 ps). A trial rebalancing of the branches with the global route's parasitics made both worst slacks worse and is not in the flow.
 - The top's setup repair after the tree takes 50 minutes, and its hold repair at the chains' first registers about 12 minutes, on 6 threads.
 - The stage margins rest on the partition's third pass alone. The top's drops are measured once it is signed off (`make check-margins`).
