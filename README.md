@@ -14,7 +14,7 @@ The second pass took both levels to GDS again with a full `signoff run` at each 
 
 The partition of the third pass is signed off: its `signoff run` gives SIGNOFF PASS (bank-signoff-5, on the database of 10adc3e with the stale pending rows removed at a6b896b), with setup +37.3 ps and hold +9.4 ps at every corner, no slew miss, DRC, LVS, IR drop 0.542%, mutants, gate-level runs and equivalence. Its own checks pass too (flat timing, clock 259.7 ps insertion and 58.2 ps skew alone, SLVT 29.58%, hold buffers 6.26%, utilization 52.33%), except the wire-delay correlation.
 
-The top of the third pass was placed at 2e31258 (top-place-12) and taken through the new tree and global route (top-cts-8, top-grt-3) against views of the partition's placement and tree stages. It has since been built again from synthesis against the signed-off partition's final views at every stage (`runs/top_route_4.rst`): placed at -2.3 ps with ideal clocks (top-place-14), with its tree at +11.3 ps of setup and +9.1 ps of hold after repair (top-cts-10), globally routed with no overflow at +1.7 ps of setup and +5.0 ps of hold after repair (top-grt-5), and routed in detail with no violation (top-route-3, at bb6df9c's flow). The top has not been signed off in this pass, so the top's sign-off figures below are still the second pass's.
+The top of the third pass was placed at 2e31258 (top-place-12) and taken through the new tree and global route (top-cts-8, top-grt-3) against views of the partition's placement and tree stages. It has since been built again from synthesis against the signed-off partition's final views at every stage (`runs/top_route_4.rst`): placed at -2.3 ps with ideal clocks (top-place-14), with its tree at +11.3 ps of setup and +9.1 ps of hold after repair (top-cts-10), globally routed with no overflow at +1.7 ps of setup and +5.0 ps of hold after repair (top-grt-5), and routed in detail with no violation (top-route-3, flow of a0b3cdf). The top has not been signed off in this pass, so the top's sign-off figures below are still the second pass's.
 
 | target | specification | measured | run |
 |---|---|---|---|
