@@ -63,3 +63,4 @@ top-cts-10,958e2d5 (scan inputs' hold at the capture pins; hold repair capped),s
 top-grt-4,24482d7 (resistance-aware; stopped in setup repair at its 62nd iteration),sf_top,global route,-104.9 (-37.7 after slew repair; -35.2 at iteration 62),-4578.9 (-3732.7),-43.8,0,,,top_route_4.rst
 top-grt-5,a0b3cdf (setup repair bounded to 150 iterations),sf_top,global route,-104.9 (+1.7 after repair),-4578.9 after slew repair (0 after repair),-43.8 (+5.0 after repair),0,,,top_route_4.rst
 top-route-3,a0b3cdf (12 threads),sf_top,detailed route,,,,0,0,,top_route_4.rst
+top-timing-3,a0b3cdf (signoff --only timing checks on top-route-3),sf_top,signoff (timing only),-31.6,-135.5,-2.1,0,,,top_route_4.rst

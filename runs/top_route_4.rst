@@ -239,6 +239,38 @@ That analysis is the flow's, with its own feed points, not sign-off's with
 the bump array, whose estimate on the grid alone was 0.96% and 1.36%
 (run record Top power grid), so it is not the figure of record.
 
+Sign-off timing of the routed top
+---------------------------------
+
+top-timing-3 ran the sign-off command on the routed top with only its
+timing checks (``signoff run --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``),
+so it is no sign-off. The partitions are timed by their Liberty views.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 320 s
+   OPEN  electrical   7 of 13 items passed, 320 s
+        fail slew/func/SS: 28 pins over; worst output609/A 0.4128 ns (at most 0.32), g_snoop[3].u_snoop/wire16845/A 0.4027 ns (at most 0.32)
+   OPEN  slack        30 of 33 items passed, 321 s
+        fail setup/func/SS: -0.031584 ns (at least 0), g_decision[6].u_buffer/empty$_SDFF_PN1_/QN to g_snoop[2].u_snoop/snoop_data[14]$_DFF_P_/D; 22 of 17442 endpoints miss, by 0.1355 ns in all
+        fail hold/func/FF: -0.002134 ns (at least 0), g_port[3].u_input/completion_tag[1]$_DFF_P_/QN to g_snoop[2].u_snoop/snoop_data[44]$_DFF_P_/SI; 1 of 17411 endpoints miss
+
+=========================  ======================  ======================
+figure                     top-signoff-2           top-timing-3
+=========================  ======================  ======================
+setup WNS, func SS         -263.2 ps               -31.6 ps
+endpoints missing setup    3,060                   22
+hold WNS, func FF          -30.1 ps                -2.1 ps
+pins over the slew limit   243 (SS)                28 (SS)
+=========================  ======================  ======================
+
+Both worst paths end at snoop output registers on the edge branches, as the
+global route's did. Against this setup figure, the top's stage drops are
++29.3 ps from placement, +42.9 ps from the tree and +33.3 ps from global
+route, each over its margin of 0, 10 and 0 ps. Unlike the partition's, the
+top's sign-off reads worse than its global route, so the margins that the
+partition's data set do not hold at the top.
+
 Not run
 -------
 

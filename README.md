@@ -19,7 +19,7 @@ The top of the third pass was placed at 2e31258 (top-place-12) and taken through
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition: +7.8 ps placed, +11.2 ps after the tree, -0.3 ps at global route, +37.3 ps setup and +9.4 ps hold at sign-off after the ECO | bank-place-7, bank-cts-4, bank-grt-4, bank-signoff-4 |
-| | | top on the signed-off partition: -2.3 ps placed with ideal clocks, -66.7 ps after the tree and +11.3 ps (hold +9.1 ps) once repaired, -104.9 ps at global route before repair and +1.7 ps (hold +5.0 ps) after it; second pass -263.2 ps at sign-off | top-place-14, top-cts-10, top-grt-5, top-signoff-2 |
+| | | top on the signed-off partition: -2.3 ps placed with ideal clocks, -66.7 ps after the tree and +11.3 ps (hold +9.1 ps) once repaired, -104.9 ps at global route before repair and +1.7 ps (hold +5.0 ps) after it, -31.6 ps setup (22 endpoints) and -2.1 ps hold in the routed top's sign-off timing; second pass -263.2 ps at sign-off | top-place-14, top-cts-10, top-grt-5, top-timing-3, top-signoff-2 |
 | throughput, working set that fits | at least 3.6 requests a cycle | 3.72 | bench workload at 98c91f7 and bank-signoff-4 |
 | request to decision, uncontended | at most 8 cycles | 8 | bench latency at 98c91f7 and bank-signoff-4 |
 | miss-heavy throughput | reported, no target | 1.569 | bench victims at 98c91f7 |
@@ -34,16 +34,16 @@ The top of the third pass was placed at 2e31258 (top-place-12) and taken through
 | scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-route-2 |
 | static IR drop | 3% a rail (1% partition, 2% top) | partition 0.542%; top 2.15% (VDD) and 2.68% (VSS) on the second pass's grid, which the new grid estimates at 0.96% and 1.36% | bank-signoff-4, top-signoff-2, runs/top_grid.rst |
 | RC correlation | global-route wire delay within 10% median error of extraction, over every signal net | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more) with the fitted RC; top 30.9% over 59,047 nets (20.5%) | bank-route-4, top-route-2 |
-| stage margins | drop to sign-off within each stage's margin | margins of 0, 10 and 0 ps at placement, tree and global route; the partition's drops are -29.5, -26.1 and -37.6 ps; the top's wait for its sign-off | bank-signoff-5, `runs/stage_margins.rst` |
+| stage margins | drop to sign-off within each stage's margin | margins of 0, 10 and 0 ps at placement, tree and global route; the partition's drops are -29.5, -26.1 and -37.6 ps; the top's are +29.3, +42.9 and +33.3 ps against its timing-only sign-off run, over the margins | bank-signoff-5, top-timing-3, `runs/stage_margins.rst` |
 
 The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures are in `runs/signoff.csv`, the partition's from bank-signoff-3 for slack, electrical limits, power and IR drop.
 
 ## Open items
 
-- The top on the signed-off partition (`runs/top_route_4.rst`) is routed with no router violation (top-route-3) but not yet signed off. Its sign-off rows in `signoff/pending` still carry the second pass's figures (setup -263.2 ps at the partitions' request pins, 243 slew misses, IR 2.15% and 2.68%, grid DRC, the clock through the hierarchy), and each names the change of the third pass that addresses it. Its full `signoff run` with `--record`, flat timing, the clock through the hierarchy, the scan shift simulation and the wire correlation on the routed top are the next runs.
+- The top on the signed-off partition (`runs/top_route_4.rst`) is routed with no router violation (top-route-3) but not yet signed off. The sign-off command's timing checks alone (top-timing-3) read setup -31.6 ps on 22 endpoints, hold -2.1 ps on one and 28 pins over the slew limit, against -263.2 ps, -30.1 ps and 243 in the second pass; the worst paths end at snoop output registers on the edge clock branches. The other pending rows (IR, grid DRC, clocks, levels) still carry the second pass's figures. Its full `signoff run` with `--record`, flat timing, the clock through the hierarchy, the scan shift simulation and the wire correlation on the routed top are the next runs.
 - Global route reads the top's clock branches apart: after the tree stage's +11.3 ps, global route read -104.9 ps before repair, mostly between snoop output registers on the edge branches and the decision buffers that feed them. Repair closed it at global route (+1.7 ps). A trial rebalancing of the branches with the global route's parasitics made both worst slacks worse and is not in the flow.
 - The top's setup repair after the tree takes 50 minutes, and its hold repair at the chains' first registers about 12 minutes, on 6 threads.
-- The stage margins rest on the partition's third pass alone. The top's drops are measured once it is signed off (`make check-margins`).
+- The stage margins rest on the partition's third pass alone, where sign-off reads better than every stage. At the top it reads worse: its drops to the timing-only sign-off run are +29.3, +42.9 and +33.3 ps, over the margins of 0, 10 and 0 ps, so the margins must be set again from the top's data.
 - Wire delay at global route reads 33.6% (partition) and 30.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read within 13.4% and 20.5%. The top's figure is from the second pass, before its global route became resistance-aware.
 - The partition's ECO read its base extraction with 84 request-capture nets empty (a net named like a cell) and placed 101 more hold delay cells than needed; the final database is renamed and signs off.
 - The top's own cell count (48,789) is about three times the plan's estimate, within the size check's ceiling of 94,000.
