@@ -55,8 +55,33 @@ route to the routed extraction. The ECO's setup repair to 40 ps then moves
 the worst to the wait vectors of entry 42 and the staging register's other
 bits.
 
+Top on the signed-off partition
+-------------------------------
+
+The top's stage figures are the last ``worst slack max`` of its placed report
+and of its tree and global-route logs. Its sign-off figure is the setup WNS
+of a run of the sign-off command's timing checks alone on the routed top
+(top-timing-3), since the full run has not been made.
+
+===============================  ==========  ==========  ====================  ======
+stage                            WNS         TNS         drop to sign-off      margin
+===============================  ==========  ==========  ====================  ======
+placement (top-place-14)         -2.3 ps     -10.4 ps    +29.3 ps              0 ps
+clock tree (top-cts-10)          +11.3 ps    0           +42.9 ps              10 ps
+global route (top-grt-5)         +1.7 ps     0           +33.3 ps              0 ps
+sign-off timing (top-timing-3)   -31.6 ps    -135.5 ps
+===============================  ==========  ==========  ====================  ======
+
+Every drop exceeds its margin. The partition's sign-off read better than its
+stages, and the top's reads worse. The top's worst endpoints at global route
+and at sign-off are both snoop output registers on the edge clock branches
+(``g_snoop[3].u_snoop/snoop_data[1]`` at -35.2 ps during global route's
+repair, ``g_snoop[2].u_snoop/snoop_data[14]`` at sign-off), whose clock
+skew the estimates before routing read smaller than extraction does.
+
 Not run
 -------
 
-The top's drops are added once the top has a sign-off of this pass. The
-margins rest on one run at each level, so their spread is not known.
+The top has no full sign-off of this pass, and ``make check-margins`` has
+not been run on it. The margins rest on one run at each level, so their
+spread is not known, and the top's data call for margins of their own.
