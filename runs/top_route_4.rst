@@ -271,10 +271,29 @@ route, each over its margin of 0, 10 and 0 ps. Unlike the partition's, the
 top's sign-off reads worse than its global route, so the margins that the
 partition's data set do not hold at the top.
 
+Clock through the hierarchy
+---------------------------
+
+``make check-clock-top`` read the routed top with the partitions' final
+netlists and extraction in one flat session a corner.
+
+.. code-block:: text
+
+   func   slow     all                   57517    480.7    581.2      581.2  100.4   474s
+   func   fast     all                   57517    341.3    429.9      429.9   88.6   522s
+   func   typical  all                   57517    389.6    481.7      481.7   92.1   505s
+   CLOCK SKEW FAIL: func slow 100.4 ps, from 480.7 at u_reset_control/g_bank[4].reset_n$_DFF_P_/CLK to 581.2 at g_snoop[3].u_snoop/snoop_data[10]$_DFF_P_/CLK, over 100 ps
+
+Insertion is within the 595 ps limit at every corner (581.2 ps at the slow
+corner, against 683.7 ps in the second pass), and skew misses by 0.4 ps at
+the slow corner (171.6 ps in the second pass). The partitions' registers
+span 495.2 to 539.4 ps, and the top's own registers 480.7 to 581.2 ps, the
+latest again a snoop output register on an edge branch.
+
 Not run
 -------
 
-The top of this pass has no sign-off yet, so flat timing, the clock through the hierarchy on routed parasitics, the
+The top of this pass has no sign-off yet, so flat timing, the
 grid's DRC and IR drop, the scan shift simulation, the wire correlation and
 the stage margins' check on the top are still to come. The edge branches
 keep the port output registers' clock wires short, but global route still

@@ -30,7 +30,7 @@ The top of the third pass was placed at 2e31258 (top-place-12) and taken through
 | die outline | 2:1 rectangle, channels at most 12 um, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 x 110.43 um (14,311.7 um2); top 569.808 x 285.120 um (162,463 um2), widest channel 11.664 um | bank-signoff-4, top-place-12, top-route-3 |
 | SLVT share of cells | at most 35% | 29.58% of the partition's final cells, 24.61% of the top's | bank-signoff-4, top-route-3 |
 | hold buffers | under 8% of cell area | 6.26% of the partition's final cell area, 1.46% of the top's | bank-signoff-4, top-route-3 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone at SS: insertion 259.7 ps, skew 58.2 ps. Through the hierarchy, the new tree on the placed top estimates 584.8 ps and 80.8 ps (placement parasitics, second pass's partition views); the routed figures are the second pass's, 683.7 ps and 171.6 ps | bank-signoff-4, runs/top_clock_tree_2.rst, top-route-2 |
+| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone at SS: insertion 259.7 ps, skew 58.2 ps. Through the hierarchy on the routed top: insertion 581.2 ps and skew 100.4 ps at SS (0.4 ps over), 88.6 ps at FF and 92.1 ps at TT; the second pass read 683.7 ps and 171.6 ps | bank-signoff-4, top-route-3 (make check-clock-top), top-route-2 |
 | scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-route-2 |
 | static IR drop | 3% a rail (1% partition, 2% top) | partition 0.542%; top 2.15% (VDD) and 2.68% (VSS) on the second pass's grid, which the new grid estimates at 0.96% and 1.36% | bank-signoff-4, top-signoff-2, runs/top_grid.rst |
 | RC correlation | global-route wire delay within 10% median error of extraction, over every signal net | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more) with the fitted RC; top 30.9% over 59,047 nets (20.5%) | bank-route-4, top-route-2 |
@@ -40,7 +40,7 @@ The figures come from the commits and runs named in the last column. `runs/runs.
 
 ## Open items
 
-- The top on the signed-off partition (`runs/top_route_4.rst`) is routed with no router violation (top-route-3) but not yet signed off. The sign-off command's timing checks alone (top-timing-3) read setup -31.6 ps on 22 endpoints, hold -2.1 ps on one and 28 pins over the slew limit, against -263.2 ps, -30.1 ps and 243 in the second pass; the worst paths end at snoop output registers on the edge clock branches. The other pending rows (IR, grid DRC, clocks, levels) still carry the second pass's figures. Its full `signoff run` with `--record`, flat timing, the clock through the hierarchy, the scan shift simulation and the wire correlation on the routed top are the next runs.
+- The top on the signed-off partition (`runs/top_route_4.rst`) is routed with no router violation (top-route-3) but not yet signed off. The sign-off command's timing checks alone (top-timing-3) read setup -31.6 ps on 22 endpoints, hold -2.1 ps on one and 28 pins over the slew limit, against -263.2 ps, -30.1 ps and 243 in the second pass; the worst paths end at snoop output registers on the edge clock branches. Through the hierarchy its clock reads 581.2 ps of insertion and 100.4 ps of skew at the slow corner, 0.4 ps over the limit. The other pending rows (IR, grid DRC, clocks, levels) still carry the second pass's figures. Its full `signoff run` with `--record`, flat timing, the clock through the hierarchy, the scan shift simulation and the wire correlation on the routed top are the next runs.
 - Global route reads the top's clock branches apart: after the tree stage's +11.3 ps, global route read -104.9 ps before repair, mostly between snoop output registers on the edge branches and the decision buffers that feed them. Repair closed it at global route (+1.7 ps). A trial rebalancing of the branches with the global route's parasitics made both worst slacks worse and is not in the flow.
 - The top's setup repair after the tree takes 50 minutes, and its hold repair at the chains' first registers about 12 minutes, on 6 threads.
 - The stage margins rest on the partition's third pass alone, where sign-off reads better than every stage. At the top it reads worse: its drops to the timing-only sign-off run are +29.3, +42.9 and +33.3 ps, over the margins of 0, 10 and 0 ps, so the margins must be set again from the top's data.
