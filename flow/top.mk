@@ -1,5 +1,6 @@
 TOP_WORK = $(CURDIR)/build/sf_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sf_top/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sf_top/eco
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sf_top/base
 TOP_THREADS ?= 6
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
@@ -11,7 +12,7 @@ TOP_PLACE_ABSTRACT ?= final
 TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/$(TOP_PLACE_ABSTRACT)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-grt top-route top-finish top-image top-signoff handoff handoff-check handoff-check-fault
+  top-cts top-grt top-route top-finish top-base-timing top-eco top-image top-signoff handoff handoff-check handoff-check-fault
 
 top-synth: bank-abstract-$(TOP_PLACE_ABSTRACT)
 	$(TOP_PLACE_ORFS) synth
@@ -52,14 +53,31 @@ top-route: top-grt
 top-finish: top-route
 	$(TOP_ORFS) finish
 
-top-image: top-finish
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run \
+# last repairs on the routed database from sign-off's own extraction, written as the variant eco
+TOP_ECO_SPEF = build/signoff/sf_top.base_timing/parasitics
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+
+top-base-timing: top-finish
+	-signoff run signoff/sf_top.toml -D variant=base --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.base_timing
+	test -s $(TOP_ECO_SPEF)/SS.spef
+
+top-eco: top-base-timing
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
+	  ECO_SETUP_MARGIN=10 ECO_SETUP_ITERATIONS=100 ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
+	  ECO_CLOCK_TCL=$(CURDIR)/flow/sf_top/clock_eco.tcl
+	$(TOP_ECO_ORFS) do-finish
+	$(TOP_ECO_ORFS) do-gds
+
+top-image: top-eco
+	QT_QPA_PLATFORM=offscreen $(TOP_ECO_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/sf_top/final_picture.tcl \
 		RUN_LOG_NAME_STEM=6_picture \
 		OPENROAD_CMD="openroad -gui -exit -no_init -threads 4"
 	test -s $(TOP_WORK)/final.png
 
-top-signoff: top-finish
+top-signoff: top-eco
 	signoff run signoff/sf_top.toml -j $(TOP_THREADS) --out build/signoff/sf_top.full
 
 top-early: top-place
@@ -70,9 +88,9 @@ top-clean:
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints
 HANDOFF ?= build/handoff
-TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
+TOP_VIEW_RUN = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
 
-handoff: top-finish bank-abstract
+handoff: top-eco bank-abstract
 	mkdir -p $(HANDOFF)/sf_bank $(HANDOFF)/sf_top
 	cp build/sf_bank/results/asap7/sf_bank/eco/6_final.gds build/sf_bank/results/asap7/sf_bank/eco/6_final.v \
 	  build/sf_bank/results/asap7/sf_bank/eco/6_final.spef build/sf_bank/abstract/final/sf_bank.lef \
@@ -81,14 +99,14 @@ handoff: top-finish bank-abstract
 	for corner in slow fast typical; do \
 	  $(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=view_$$corner CORNERS=$$corner || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef constraints/sf_top.*.sdc $(HANDOFF)/sf_top/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef constraints/sf_top.*.sdc $(HANDOFF)/sf_top/
 	$(MAKE) handoff-check
 
 # read-back of the views in the tools that take them, with the kit's files as the partition's flow lists them
 HANDOFF_CHECK_WORK ?= build/handoff_check
 HANDOFF_CHECK_THREADS ?= 2
 HANDOFF_BANK_DATABASE ?= build/sf_bank/results/asap7/sf_bank/eco/6_final.odb
-HANDOFF_TOP_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_DATABASE ?= $(TOP_ECO_RESULTS)/6_final.odb
 bank_flow_setting = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sf_bank/config.mk \
   WORK_HOME=build/sf_bank print-$(1) | sed -n 's/^$(1): //p')
 HANDOFF_RAM_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_64x64.lef)

@@ -4,13 +4,15 @@ design = "designs/sf_top.json"
 patience = 3
 
 # the routed partition's abstract, or the placed one's for the early check of the placed top
+# The final database is the ECO's, and the base variant's only for the sign-off timing that feeds it.
 [vars]
 abstract = "final"
+variant = "eco"
 
 [files]
 synth = "build/sf_top/results/asap7/sf_top/base/1_synth.v"
-odb = "build/sf_top/results/asap7/sf_top/base/6_final.odb"
-gds = "build/sf_top/results/asap7/sf_top/base/6_final.gds"
+odb = "build/sf_top/results/asap7/sf_top/$variant/6_final.odb"
+gds = "build/sf_top/results/asap7/sf_top/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,3 +1,4 @@
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
 
@@ -33,6 +34,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# clock edits that the level asks for, before the data repairs see the tree
+if { [info exists ::env(ECO_CLOCK_TCL)] } {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -42,12 +48,16 @@ set list_file [open $::env(TECH_DIR)/hold_buffers.txt]
 set hold_buffers [read $list_file]
 close $list_file
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+set setup_options {}
+if { [info exists ::env(ECO_SETUP_ITERATIONS)] } {
+  lappend setup_options -max_iterations $::env(ECO_SETUP_ITERATIONS)
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options -verbose
 unset_dont_use $hold_buffers
 # A hold repair of the whole design put a 128 to 144 ps delay cell ahead of req_valid's whole fanout,
 # which delays every path behind it. The inputs in HOLD_CAPTURE_INPUTS get their delay cells at the
 # capture pins instead, and the general repair leaves their paths out, in both modes.
-source $::env(PROJECT_DIR)/flow/common/hold_repair.tcl
+source $eco_dir/hold_repair.tcl
 repair_hold_in_mode $::env(ECO_HOLD_MARGIN) $hold_buffers ""
 source $::env(SHIFT_SDC)
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
