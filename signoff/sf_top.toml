@@ -24,11 +24,15 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 # Scan is stitched in the layout: the flow rewires scan_in and scan_out and drives every SE and
 # every clock gate's SE from scan_en, none of which the RTL or the synthesised netlist has.
+# Each chain starts at the top's flops beside its scan_in port and enters its partition at scan_in[0],
+# which the RTL drives from the port. Inside the partition that pin reaches only the scan input of its
+# first chain flop, and the partition's own equivalence, with scan_en low, proves its registers blind to
+# it, so the pin is held with scan_en.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are stitched onto the partitions' chains, and chain 8 between its ports, after global placement"
+reason = "the top's own flops are stitched onto the partitions' chains, and chain 8 between its ports, after global placement; each partition's scan_in[0] then takes the top's last flop of its chain, where the RTL gives it the scan_in port"
 
 # fields that the interface fixes or leaves unread
 [[allow]]
