@@ -1,6 +1,9 @@
 set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
+# The flow's stage scripts each set the don't-use list, and load_design does not, so the ECO sets it.
+# Without it the top's ECO of a77c8ae buffered long wires with hold cells (HB1xp67).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # timing from sign-off's own extraction, one file a corner
 set ::clock_tree_built 1
