@@ -42,7 +42,13 @@ if { [info exists ::env(ECO_CLOCK_TCL)] } {
   source $::env(ECO_CLOCK_TCL)
 }
 
-remove_fillers
+# fillers out, decaps kept
+# remove_fillers also takes out the decap cells, which the ECO does not place again.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
+    odb::dbInst_destroy $inst
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
