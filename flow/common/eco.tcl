@@ -42,13 +42,7 @@ if { [info exists ::env(ECO_CLOCK_TCL)] } {
   source $::env(ECO_CLOCK_TCL)
 }
 
-# fillers out, decaps kept
-# remove_fillers also takes out the decap cells, which the ECO does not place again.
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
-    odb::dbInst_destroy $inst
-  }
-}
+remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
