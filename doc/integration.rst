@@ -37,10 +37,18 @@ Clocks
 ``clk_mesh`` must come from the end of the chip's clock spine at the block's
 southwest corner. The block adds its own insertion from its clock pin to its
 registers, at most 595 ps at the slow corner, the specification's limit. The
-planned mean arrival at the port registers is about 550 ps (an estimate), and
-the measured mean arrival at each corner is given with the hand-off views.
-The mesh stops' clocks must be delayed to that arrival, because the mesh port
-budgets count from it.
+mesh stops' clocks must be delayed to the mean arrival at the port
+registers, because the mesh port budgets count from it. The sign-off
+command measured these means on the top after its first ECO (run
+top-signoff-3). They are within 1 ps of every later database of this pass,
+since the later ECO leaves the port registers' branches as they were.
+
+========  ==========  ==========  ==========
+clock     slow        typical     fast
+========  ==========  ==========  ==========
+clk_mesh  512.1 ps    411.7 ps    358.7 ps
+clk_ring  113.1 ps    86.7 ps     72.9 ps
+========  ==========  ==========  ==========
 
 ``clk_ring`` runs at 100 MHz and is asynchronous to ``clk_mesh``. The ring
 ports have 5 ns each way against the mean ``clk_ring`` arrival at the ring
@@ -130,6 +138,8 @@ chip's drop up to the bumps comes on top of it. The analysis takes 4 mW for
 each tag RAM and 2 mW for each LRU RAM, 144 mW of macro power for the whole
 block. The feed points that the block's drop figure assumes are those of the
 top's power grid settings, and the chip must provide bumps at those points.
+At those points the top's drop is 1.41% on ``VDD`` and 1.45% on ``VSS``
+(top-signoff-3), and each partition's 0.542% (bank-signoff-5).
 
 Ring node number
 ----------------
@@ -182,8 +192,10 @@ partition's 6,161 in its four chains of 1,540 and 1,541. Chain 8 holds the
 Hand-off views
 --------------
 
-The repository's make builds every view from a clean checkout. No view has
-been produced yet.
+The repository's make builds every view from a clean checkout. The views
+of the top's first ECO (top-eco-1) and the partition's signed-off database
+were built and read back with no failure. The top's views must be built
+again from the database that signs off.
 
 ==========  ===================================================================
 view        contents

@@ -1,0 +1,125 @@
+ECO and sign-off of the routed top
+==================================
+
+The routed top of top-route-3 read setup -31.6 ps on 22 endpoints, hold
+-2.1 ps on one and 28 pins over the slew limit in the sign-off command's
+timing checks (top-timing-3), and 100.4 ps of skew through the hierarchy.
+The partition closes the same kind of gap with a scripted ECO on sign-off's
+own extraction, and the top now does the same (``make top-eco``, a77c8ae).
+
+Causes
+------
+
+The setup misses were data paths whose delay only extraction shows. The
+worst started at a decision buffer's ``empty`` flag, which drives about 300
+loads through four BUFx5 stages, and ended at a snoop output register.
+Placement and global route had read these paths with estimated wires, and
+global route's repair had closed them at +1.7 ps.
+
+The skew came from one edge branch. The tree builder gives every edge
+branch two buffer levels below its edge buffer, and the branch of
+``clock_spine_1_0_1`` at the south edge serves only two registers, so each
+leaf buffer drove one register. Those two registers
+(``g_snoop[3].u_snoop/snoop_data[10]`` and ``[11]``) came at 581.2 ps at
+the slow corner, 18 ps after the latest other sink (a tag RAM at 563.3 ps),
+and set the skew. The earliest sink was a reset register at 480.7 ps.
+
+Fix
+---
+
+``make top-eco`` runs ``flow/common/eco.tcl``, the partition's ECO script,
+on the routed top with the SPEF of the timing-only sign-off run, and reads
+``flow/sf_top/clock_eco.tcl`` before the data repairs. That step takes each
+register that a leaf buffer of an edge branch drives alone onto the leaf
+buffer's input net and removes the buffer. The data repairs then run as in
+the partition: slew and capacitance with 20% margin, setup to 10 ps
+(bounded to 100 iterations), and hold to 3 ps in both modes with the
+scan inputs repaired at their capture pins. The final report now gives each
+port's net the port's name, since the netlist had left the scan_in ports'
+nets (``scan_in_N_port``) unconnected to their ports.
+
+.. code-block:: text
+
+   worst slack max -31.6
+   worst slack min -2.1
+   [INFO FLW-0981] 2 single-register leaf buffers removed from the edge branches
+   [INFO RSZ-0034] Found 101 slew violations.
+   [INFO RSZ-0038] Inserted 79 buffers in 91 nets.
+   [INFO RSZ-0094] Found 56 endpoints with setup violations.
+       final |  0 |  53 |  0 |  1 |  14 | +0.0% |  10.024 | ... |  0 | g_snoop\[2\].u_snoop/snoop_data\[61\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0962] 164 cells changed, 1778 nets beside them taken again
+   [INFO FLW-0960] ECO reroutes 247 nets
+   [INFO DRT-0199]   Number of violations = 12291.
+   [INFO DRT-0199]   Number of violations = 1030.
+   [INFO DRT-0199]   Number of violations = 755.
+   [INFO DRT-0199]   Number of violations = 50.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO's own timing read the same worst slacks as sign-off before any
+edit (-31.6 ps and -2.1 ps), so the SPEF and the session's corners match
+sign-off's. It took 65 minutes on 6 threads, of which the incremental
+detailed route took 45. The router held at 25 violations for three
+iterations and reached none at its ninth. The finish stage and the GDS took another 15 minutes.
+
+Equivalence of the partitions' scan inputs
+------------------------------------------
+
+The first full run on the ECO's database (started at 18ab0f5 and stopped
+after its equivalence check) failed ``equiv`` on eight macro inputs.
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 344 s
+           fail macros: 8 of 768 macro inputs differ from the synthesised netlist: u_bank7/scan_in[0], ...
+
+Since 0cb4b8c each chain starts at the top's flops beside its scan_in port
+and enters its partition at ``scan_in[0]``, which the synthesised netlist
+drives from the port itself. The second pass's chains entered the
+partitions first, so the pin matched. Inside the partition the pin reaches
+only the scan input of ``completion_entry[1]``, its first chain flop,
+through hold cells and the port buffer, and the partition's own equivalence
+with ``scan_en`` low proves its registers blind to it. The top's
+``[[inserted]]`` entry now holds ``u_bank*/scan_in[0]`` with ``scan_en``
+(209ca79), with that reason written, and a run of ``equiv`` alone with the
+hold passed all 6 items. The full run was restarted at 209ca79.
+
+Sign-off of the first ECO (top-signoff-3)
+-----------------------------------------
+
+The full run at 209ca79 on the database of top-eco-1 gave setup -277.9 ps
+at the slow corner, against -31.6 ps before the ECO, and 119 pins over the
+slew limit.
+
+.. code-block:: text
+
+   FAIL  slack        28 of 33 items passed, 2354 s
+           fail setup/func/SS: -0.27787 ns (at least 0), g_port[3].u_fifo/occupied[3]$_SDFFE_PN0P_/QN to g_request[7].u_register/req_data[38]$_DFF_P_/D; 67 of 17442 endpoints miss, by 10.66 ns in all
+   FAIL  electrical   1 of 13 items passed, 2349 s
+           fail slew/func/SS: 119 pins over; worst g_port[0].u_input/request_fields[9]$_DFF_P_/D 0.9811 ns (at most 0.32), output725/A 0.9743 ns (at most 0.32)
+
+   1   18.8386    0.0410    0.0271    1.2911 ^ g_request[7].u_register/place10348/Y (BUFx6f_ASAP7_75t_SL)
+   1   28.0210    0.6743    0.2894    1.5805 ^ g_request[7].u_register/wire19387/Y (HB1xp67_ASAP7_75t_R)
+
+The ECO's slew repair had buffered 79 long wires, 75 of them with the
+weakest hold cell, HB1xp67. OpenROAD-flow-scripts sets the don't-use list
+in each stage's script, and ``load_design`` does not, so the ECO session
+allowed every cell. The partition's ECO of bank-eco-6 ran the same way and
+left one don't-use cell (a NOR2xp67 from its setup repair) in the signed-off
+database. ``eco.tcl`` now sets the list after loading (b5b46ce), and the
+hold repair lifts it for the hold cells alone, as before.
+
+Decap cells
+~~~~~~~~~~~
+
+The ECO's ``remove_fillers`` takes out the decap cells with the fillers,
+and the ECO places fillers alone afterwards. The top's final database of
+this run has no decap cell where the routed database had 124,416, and the
+partition's signed-off database has none where its routed one had 23,800.
+Static IR drop and every sign-off check are unaffected, but a database
+without decaps has no on-die decoupling in its rows. A second ECO that
+removed only the cells of the fill list (4576ffc) stopped in detailed
+placement, which found no site for 116 of its new and resized cells among
+the locked decaps (DPL-0036), and the change was reverted. The decaps of
+both levels' final databases are open.
