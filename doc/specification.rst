@@ -610,10 +610,22 @@ short nets slower than extraction does (run record Layer RC fitted to
 extraction). One run gives no spread, so each margin keeps a guard of at
 least 6 ps over the largest drop before the ECO, and the clock tree's keeps
 10 ps because its repair ends before hold buffers and the detailed route add
-load. The top uses the same margins, and its own drops are held to them by
-the same check. The partition's placement repairs no setup. Its placed WNS
+load. The partition's placement repairs no setup. Its placed WNS
 stood above the margin in its one run with the fitted RC, and a run that
 places below it is seen only by the check.
+
+The top uses the same margins, but its stages read better than extraction.
+Against the sign-off timing of the routed top before its ECO (top-timing-3,
+-31.6 ps), its drops from placement (top-place-14), tree (top-cts-10) and
+global route (top-grt-5) are +29.3, +42.9 and +33.3 ps, over every margin.
+The worst paths end at snoop output registers on the edge clock branches
+and start at the decision buffers' widest fanouts, whose wires the estimates
+read short. The top's ECO on sign-off's own extraction (top-eco-2) has not
+closed that gap: its sign-off timing (top-timing-4) reads -47.4 ps, since the
+ECO's session times the nets that it changes without parasitics. No margin
+has been derived for the top from its own data yet. Margins that cover the
+drops before the ECO with the partition's guard would be 35, 50 and 40 ps,
+and the top's setup repair at each stage would have to reach that far.
 
 The margins stand in ``flow/common/stage_margins.mk``, which both flows read.
 ``make check-margins`` reads each stage's WNS and the sign-off WNS of the

@@ -190,3 +190,23 @@ partition inside the top were not compared, since the top's extraction holds
 only the top's nets. Smaller gcells, which would shorten the pin stubs, were
 not tried, since the gcell size is a routing setting outside the layer RC.
 The wire-delay correlation stays unmet at both levels.
+
+Top of the third pass
+---------------------
+
+``make check-rc-top`` on top-route-3 compares the resistance-aware global
+route of the fitted layer RC with the final extraction of the same base
+database (before the ECO).
+
+.. code-block:: text
+
+   nets compared 55676 of 55676 extracted, each at its worst extracted load
+   median error 29.9%
+   median signed error +23.3%
+   global-route total over extracted total 0.958
+   median error of the 4653 nets with at least 10.0 ps extracted 18.8%
+   WIRE CORRELATION FAIL: median error 29.9% over 10%
+
+The median error moved from 30.9% (top-route-2) to 29.9%, and the nets of
+10 ps and more from 20.5% to 18.8%. The short nets still read about a
+quarter slower than extraction, the same pin-stub cause as before.

@@ -66,3 +66,5 @@ top-route-3,a0b3cdf (12 threads),sf_top,detailed route,,,,0,0,,top_route_4.rst
 top-timing-3,a0b3cdf (signoff --only timing checks on top-route-3),sf_top,signoff (timing only),-31.6,-135.5,-2.1,0,,,top_route_4.rst
 top-eco-1,a77c8ae (ECO of top-route-3 on top-timing-3's extraction; repairs with every cell allowed),sf_top,eco,-31.6 (+10.0 in its own session),-135.5,-2.1 (+3.3 in its own session),,0,,top_eco.rst
 top-signoff-3,209ca79 (top-eco-1's database),sf_top,signoff,-277.9,-10660,-6.9,0,0,8334.3,top_eco.rst
+top-eco-2,b5b46ce (ECO of top-route-3 again with the don't-use list set),sf_top,eco,-31.6 (+10.0 in its own session),-135.5,-2.1 (+3.1 in its own session),,0,,top_eco.rst
+top-timing-4,b5b46ce (signoff --only corners,parasitics,slack,electrical on top-eco-2),sf_top,signoff (timing only),-47.4,-279.9,-5.7,0,,,top_eco.rst

@@ -79,9 +79,33 @@ and at sign-off are both snoop output registers on the edge clock branches
 repair, ``g_snoop[2].u_snoop/snoop_data[14]`` at sign-off), whose clock
 skew the estimates before routing read smaller than extraction does.
 
+After the ECO
+~~~~~~~~~~~~~
+
+The top's second ECO (top-eco-2, ``runs/top_eco.rst``) repairs setup on the
+sign-off command's extraction of top-route-3. The sign-off command's timing
+checks on its database (top-timing-4) read -47.4 ps of setup, so the drops
+grow.
+
+===============================  ==========  ====================  ======
+stage                            WNS         drop to top-timing-4  margin
+===============================  ==========  ====================  ======
+placement (top-place-14)         -2.3 ps     +45.1 ps              0 ps
+clock tree (top-cts-10)          +11.3 ps    +58.7 ps              10 ps
+global route (top-grt-5)         +1.7 ps     +49.1 ps              0 ps
+sign-off timing (top-timing-4)   -47.4 ps
+===============================  ==========  ====================  ======
+
+The worst sign-off path after the ECO ends through one of the ECO's own
+repeaters (``g_request[7].u_register/wire19389``, a BUFx2 driving 27 fF at
+283 ps of slew), which the ECO's session sized without the wire's
+parasitics. ``make check-margins`` reads the top's full sign-off run, whose
+only run of this pass (top-signoff-3) was made on the first ECO's database
+(-277.9 ps), so the check fails at the top.
+
 Not run
 -------
 
-The top has no full sign-off of this pass, and ``make check-margins`` has
-not been run on it. The margins rest on one run at each level, so their
-spread is not known, and the top's data call for margins of their own.
+No full sign-off of the second ECO's database has been run. The margins
+rest on one run at each level, so their spread is not known, and the top's
+margins have not been derived from its own data.

@@ -110,6 +110,37 @@ left one don't-use cell (a NOR2xp67 from its setup repair) in the signed-off
 database. ``eco.tcl`` now sets the list after loading (b5b46ce), and the
 hold repair lifts it for the hold cells alone, as before.
 
+The run's other checks all passed, and two clock targets missed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5085 s
+   PASS  lvs          7 of 7 items passed, 1509 s
+   PASS  ir           2 of 2 items passed, 2466 s
+   FAIL  clocks       13 of 16 items passed, 4511 s
+           fail slew/func/TT: 63.853 ps (at most 60), u_events/counted_next[15]$_SDFF_PN0_/CLK; 14 of 8324 pins over
+           fail port_skew/func/FF/clk_mesh: 0.05091 ns (at most 0.05), g_snoop[3].u_snoop/snoop_data[10]$_DFF_P_/CLK at 0.4096, mean 0.3587; 2 of 632 port registers over
+   SIGNOFF FAIL sf_top (not signed off): 26 passed; failed: slack, clocks, electrical
+
+The clock slew miss is one leaf net of the tree builder, a BUFx12 driving 41
+registers of the event counters, since the tree's clusters take up to 40
+sinks over 80 um. The port skew miss is the edge branch whose leaf buffers
+the ECO removed: its two registers still come 50.9 ps after the port
+registers' mean at the fast corner, and 39.2 ps and 46.3 ps after it at the
+slow and typical corners. Neither was repaired in this pass.
+
+========================  ======================  ======================
+check                     top-signoff-2           top-signoff-3
+========================  ======================  ======================
+setup WNS, func SS        -263.2 ps               -277.9 ps
+hold WNS, func FF         -30.1 ps                -6.9 ps
+slew, pins over at SS     243                     119
+IR drop, VDD and VSS      2.15% and 2.68%         1.41% and 1.45%
+DRC                       48,751 markers          pass
+port skew at SS           104.0 ps                39.2 ps
+clock slew at TT          250 ps, 102 pins over   63.9 ps, 14 pins over
+========================  ======================  ======================
+
 Decap cells
 ~~~~~~~~~~~
 
@@ -123,3 +154,64 @@ removed only the cells of the fill list (4576ffc) stopped in detailed
 placement, which found no site for 116 of its new and resized cells among
 the locked decaps (DPL-0036), and the change was reverted. The decaps of
 both levels' final databases are open.
+
+Second ECO (top-eco-2)
+----------------------
+
+The ECO was run again on the same routed database and extraction at
+b5b46ce, with the don't-use list set. Its slew repair again buffered 79
+wires, now with plain buffers, and its setup repair again ended at +10.0 ps
+in its own session. The router reached no violation at its eighth
+iteration. The ECO took 70 minutes on 6 threads. Through the hierarchy
+(``make check-clock-top``) its clock reads 563.3 ps of insertion and 82.8 ps
+of skew at the slow corner, 72.6 ps at the fast and 73.5 ps at the typical
+corner.
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 79 buffers in 97 nets.
+   [INFO RSZ-0051] Resized 56 instances: 19 up, 0 up match, 0 down, 37 VT
+   [INFO RSZ-0032] Inserted 38 hold buffers.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0962] 179 cells changed, 1826 nets beside them taken again
+   [INFO FLW-0960] ECO reroutes 265 nets
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO's own session times every new or changed net without parasitics
+(``EST-0027``, wire load models), since only the unchanged nets carry the
+extraction. That is why the first ECO's hold-cell repeaters looked sound to
+it, and it leaves a gap between the ECO's figures and sign-off's on every
+net that the ECO touched.
+
+The sign-off command's timing checks alone on the second ECO's database
+(top-timing-4) read setup -47.4 ps at the slow corner on 19 endpoints, hold
+-5.7 ps at the fast corner on the same scan input as before, and 12 pins
+over the slew limit.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.047406 ns (at least 0), g_port[1].u_fifo/occupied[0]$_SDFFE_PN0P_/QN to g_request[7].u_register/req_data[50]$_DFF_P_/D; 19 of 17442 endpoints miss, by 0.2799 ns in all
+   fail hold/func/FF: -0.005693 ns (at least 0), g_port[3].u_input/completion_tag[3]$_DFF_P_/QN to g_snoop[2].u_snoop/snoop_data[0]$_DFF_P_/SI; 1 of 17411 endpoints miss
+   fail slew/func/SS: 12 pins over; worst output593/A 0.4497 ns (at most 0.32), output609/A 0.4225 ns (at most 0.32)
+
+   1   18.1596    0.0382    0.0318    1.3072 ^ g_request[7].u_register/place10004/Y (BUFx6f_ASAP7_75t_SL)
+   1   27.1052    0.1834    0.0910    1.3982 ^ g_request[7].u_register/wire19389/Y (BUFx2_ASAP7_75t_L)
+                   0.2822    0.0798    1.4780 ^ g_request[7].u_register/req_data[50]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The worst path ends through one of the ECO's slew repeaters, a BUFx2 that
+drives 27 fF of wire, which the ECO's session saw without its wire. The ECO
+as it stands repairs what extraction shows and then spoils the nets that it
+touches, so it needs parasitics for those nets, for example an estimate
+from the incremental global route for the changed nets alone, or a second
+pass on the extraction of its own result.
+
+===============================  ==============  ==============  ==============
+figure                           top-timing-3    top-signoff-3   top-timing-4
+===============================  ==============  ==============  ==============
+database                         top-route-3     top-eco-1       top-eco-2
+setup WNS, func SS               -31.6 ps        -277.9 ps       -47.4 ps
+setup endpoints over             22              67              19
+hold WNS, func FF                -2.1 ps         -6.9 ps         -5.7 ps
+pins over the slew limit, SS     28              119             12
+skew through the hierarchy, SS   100.4 ps        82.6 ps         82.8 ps
+===============================  ==============  ==============  ==============

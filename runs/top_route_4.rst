@@ -293,10 +293,9 @@ latest again a snoop output register on an edge branch.
 Not run
 -------
 
-The top of this pass has no sign-off yet, so flat timing, the
-grid's DRC and IR drop, the scan shift simulation, the wire correlation and
-the stage margins' check on the top are still to come. The edge branches
-keep the port output registers' clock wires short, but global route still
-reads their branches apart from the spine's, and the tree stage's setup
-repair (50 minutes) and the scan inputs' capture repair (12 minutes) are the
+The ECO, the full sign-off run and the checks that followed on this
+database are recorded in ``runs/top_eco.rst``. The edge branches keep the
+port output registers' clock wires short, but global route still reads
+their branches apart from the spine's, and the tree stage's setup repair
+(50 minutes) and the scan inputs' capture repair (12 minutes) are the
 slowest steps before routing.

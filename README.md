@@ -4,51 +4,58 @@ Samphire-SF is a page-classifying snoop filter for a 128-core server processor, 
 
 ![sf_top routed](doc/images/sf_top_final.png)
 
-The picture is the routed top of the second pass (run top-route-2 in `runs/runs.csv`, made by `make top-image` at b71d8b5), with the eight partitions in two rows, the top's own logic and the crossbars in the spine between them, and the mesh ports' wires crossing the partitions on M7 to the north and south edges. Supply layers are hidden. The placed top and the placed partition are in `doc/images/sf_top_place.png` and `doc/images/sf_bank_place.png`, and the routed partition of the third pass (bank-signoff-5, made by `make bank-image-final`) in `doc/images/sf_bank_final.png`.
+The picture is the routed top after its second ECO (top-eco-2, made with the `make top-image` recipe at b5b46ce), with the eight partitions in two rows, the top's own logic and the crossbars in the spine between them, and the mesh ports' wires crossing the partitions on M7 to the north and south edges. Supply layers are hidden. The placed top and the placed partition are in `doc/images/sf_top_place.png` and `doc/images/sf_bank_place.png`, and the signed-off partition (bank-signoff-5, made by `make bank-image-final`) in `doc/images/sf_bank_final.png`.
 
 ## Status
 
-The design is not signed off at the top. Both levels are written at full size and pass the bench with coverage and mutants. The first full pass took both levels to GDS with a full `signoff run` at each (`runs/signoff.rst`, runs bank-signoff-1 and top-signoff-1). Its misses called for RTL changes that are now made: every clock gate in the design takes its enable from registers only (the partition's input queue at 2d33995, the top's decision buffers and port FIFOs at 782010a and c82cb2f), because the gates are clocked about 100 ps ahead of the registers and their enables came from the other level's ports. The RTL was frozen at c82cb2f, and changed after freeze where the third pass's reports named the cause (98c91f7 at the top, 6ffa2c0 in the partition).
+The partition is signed off and the top is not. The release is not made.
 
-The second pass took both levels to GDS again with a full `signoff run` at each (bank-signoff-3 and top-signoff-2, `runs/bank_route_3.rst` and `runs/top_route_2.rst`). The third pass (`runs/bank_route_4.rst` and `runs/top_route_3.rst`) changed the microarchitecture where the second pass's reports called for it. The top's cycle 1 missed by 263.2 ps at the partitions' request pins (top-signoff-2), so each bank's request is now registered at the spine and crosses the wire in the next cycle (98c91f7); the uncontended latency is 8 cycles, at the bound, and the bench gives 3.72 requests a cycle. The partition copies its page key four times for the pending compares, repairs the request inputs' hold at the capture side, leaves a gap in each tag RAM stack, and builds its tree from SLVT buffers. Both flows read a layer RC fitted to extraction (`runs/rc_fit.rst`). The top's grid (`runs/top_grid.rst`) and clock tree (`runs/top_clock_tree_2.rst`) were redesigned from the floorplan.
-
-The partition of the third pass is signed off: its `signoff run` gives SIGNOFF PASS (bank-signoff-5, on the database of 10adc3e with the stale pending rows removed at a6b896b), with setup +37.3 ps and hold +9.4 ps at every corner, no slew miss, DRC, LVS, IR drop 0.542%, mutants, gate-level runs and equivalence. Its own checks pass too (flat timing, clock 259.7 ps insertion and 58.2 ps skew alone, SLVT 29.58%, hold buffers 6.26%, utilization 52.33%), except the wire-delay correlation.
-
-The top of the third pass was placed at 2e31258 (top-place-12) and taken through the new tree and global route (top-cts-8, top-grt-3) against views of the partition's placement and tree stages. It has since been built again from synthesis against the signed-off partition's final views at every stage (`runs/top_route_4.rst`): placed at -2.3 ps with ideal clocks (top-place-14), with its tree at +11.3 ps of setup and +9.1 ps of hold after repair (top-cts-10), globally routed with no overflow at +1.7 ps of setup and +5.0 ps of hold after repair (top-grt-5), and routed in detail with no violation (top-route-3, flow of a0b3cdf). The top has not been signed off in this pass, so the top's sign-off figures below are still the second pass's.
-
-| target | specification | measured | run |
+| level | verdict | run | database |
 |---|---|---|---|
-| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz | partition: +7.8 ps placed, +11.2 ps after the tree, -0.3 ps at global route, +37.3 ps setup and +9.4 ps hold at sign-off after the ECO | bank-place-7, bank-cts-4, bank-grt-4, bank-signoff-4 |
-| | | top on the signed-off partition: -2.3 ps placed with ideal clocks, -66.7 ps after the tree and +11.3 ps (hold +9.1 ps) once repaired, -104.9 ps at global route before repair and +1.7 ps (hold +5.0 ps) after it, -31.6 ps setup (22 endpoints) and -2.1 ps hold in the routed top's sign-off timing; second pass -263.2 ps at sign-off | top-place-14, top-cts-10, top-grt-5, top-timing-3, top-signoff-2 |
-| throughput, working set that fits | at least 3.6 requests a cycle | 3.72 | bench workload at 98c91f7 and bank-signoff-4 |
-| request to decision, uncontended | at most 8 cycles | 8 | bench latency at 98c91f7 and bank-signoff-4 |
-| miss-heavy throughput | reported, no target | 1.569 | bench victims at 98c91f7 |
-| coverage | 90% of lines and branches | lines 100% at both levels, branches 99.2% (top) and 100% (partition) | top bench at 98c91f7, bank-signoff-4 |
-| partition utilization | 52% | 52.33% placed | bank-place-7 |
-| partition cells (plan) | about 26,000 | 26,399 after synthesis | bank-signoff-4 |
-| top cells without partitions (plan) | about 16,000 | 48,789 after synthesis | top-place-12 |
-| die outline | 2:1 rectangle, channels at most 12 um, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 x 110.43 um (14,311.7 um2); top 569.808 x 285.120 um (162,463 um2), widest channel 11.664 um | bank-signoff-4, top-place-12, top-route-3 |
-| SLVT share of cells | at most 35% | 29.58% of the partition's final cells, 24.61% of the top's | bank-signoff-4, top-route-3 |
-| hold buffers | under 8% of cell area | 6.26% of the partition's final cell area, 1.46% of the top's | bank-signoff-4, top-route-3 |
-| clock insertion, skew | at most 595 ps, 100 ps through the hierarchy (200 ps planned in the partition) | partition alone at SS: insertion 259.7 ps, skew 58.2 ps. Through the hierarchy on the routed top: insertion 581.2 ps and skew 100.4 ps at SS (0.4 ps over), 88.6 ps at FF and 92.1 ps at TT; the second pass read 683.7 ps and 171.6 ps | bank-signoff-4, top-route-3 (make check-clock-top), top-route-2 |
-| scan shift simulation | every chain flushed | 4 chains of the partition, 9 chains of the top (7,007 to 7,008 mesh registers, 133 ring registers) | bank-signoff-1, top-route-2 |
-| static IR drop | 3% a rail (1% partition, 2% top) | partition 0.542%; top 2.15% (VDD) and 2.68% (VSS) on the second pass's grid, which the new grid estimates at 0.96% and 1.36% | bank-signoff-4, top-signoff-2, runs/top_grid.rst |
-| RC correlation | global-route wire delay within 10% median error of extraction, over every signal net | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more) with the fitted RC; top 30.9% over 59,047 nets (20.5%) | bank-route-4, top-route-2 |
-| stage margins | drop to sign-off within each stage's margin | margins of 0, 10 and 0 ps at placement, tree and global route; the partition's drops are -29.5, -26.1 and -37.6 ps; the top's are +29.3, +42.9 and +33.3 ps against its timing-only sign-off run, over the margins | bank-signoff-5, top-timing-3, `runs/stage_margins.rst` |
+| `sf_bank` | SIGNOFF PASS | bank-signoff-5 | bank-eco-6 (10adc3e, pending rows of a6b896b) |
+| `sf_top` | SIGNOFF FAIL on slack, clocks and electrical, 26 checks passed | top-signoff-3 | top-eco-1 (209ca79) |
 
-The figures come from the commits and runs named in the last column. `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures are in `runs/signoff.csv`, the partition's from bank-signoff-3 for slack, electrical limits, power and IR drop.
+The top of the third pass was built from synthesis against the signed-off partition's final views (`runs/top_route_4.rst`), routed with no violation (top-route-3) and repaired by an ECO on sign-off's own extraction (`runs/top_eco.rst`). The ECO session of a77c8ae had no don't-use list, so its slew repair buffered 75 long wires with hold cells, and the full sign-off of that database (top-signoff-3) read -277.9 ps of setup. Every check other than slack, clocks and electrical passed in that run, among them DRC, LVS, IR drop (1.41% and 1.45% against the top's 2%), equivalence, gate-level runs and mutants. The ECO was run again with the list set (top-eco-2, b5b46ce), and the sign-off command's timing checks alone read setup -47.4 ps on 19 endpoints, hold -5.7 ps on one scan input and 12 pins over the slew limit on it (top-timing-4). It has no full sign-off run yet.
+
+| target | specification | measured | run and commit |
+|---|---|---|---|
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold slack not negative | partition: setup +37.3 ps, hold +9.4 ps | bank-signoff-5 |
+| | | top: setup -47.4 ps (19 endpoints) and hold -5.7 ps after the second ECO; -31.6 ps and -2.1 ps on the routed top before any ECO; -277.9 ps and -6.9 ps on the first ECO's database | top-timing-4 (b5b46ce), top-signoff-3 (209ca79) |
+| clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above, shift mode at both levels | bank-signoff-5, top-timing-4 |
+| uncertainty, port budgets | setup 30 ps, hold 8 ps; mesh 450 ps in and 400 ps out; ring 5 ns | held by the sign-off command's sdc check at both levels | bank-signoff-5, top-signoff-3 |
+| clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition alone 259.7 ps and 58.2 ps; through the hierarchy on the top 563.3 ps and 82.8 ps at SS (72.6 ps FF, 73.5 ps TT), against 581.2 ps and 100.4 ps before the ECO | bank-signoff-4, top-eco-2 (make check-clock-top) |
+| port registers near their mean arrival | within 50 ps (sign-off's clocks check) | 39.2 ps SS, 46.3 ps TT, 50.9 ps FF (2 registers over) | top-signoff-3 |
+| clock slew | at most 60 ps at TT (sign-off's clocks check) | 63.9 ps at one leaf net of 41 registers (14 pins over) | top-signoff-3 |
+| request to decision, uncontended | at most 8 cycles | 8 | bench latency, bank-signoff-5 and top-signoff-3 |
+| throughput, working set that fits | at least 3.6 requests a cycle | 3.72 | bench workload, bank-signoff-5 and top-signoff-3 |
+| miss-heavy throughput | reported, no target | 1.569 | bench victims, top-signoff-3 |
+| partition utilization | 52% | 52.33% placed | bank-place-7 (make check-utilization) |
+| channels | at most 12 um | 11.664 um | top-route-3 (make check-channels) |
+| outline | 2:1, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 by 110.43 um (14,311.7 um2); top 569.808 by 285.120 um (162,464 um2) | bank-signoff-5, top-signoff-3 |
+| SLVT share of cells | at most 35% | partition 29.58%, top 24.61% | bank-signoff-4, top-eco-2 |
+| hold buffers | under 8% of cell area | partition 6.26%, top 1.50% | bank-signoff-4, top-eco-2 |
+| static IR drop | 3% a rail, shared 1% partition and 2% top | partition 0.542%; top 1.41% VDD and 1.45% VSS | bank-signoff-5, top-signoff-3 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | bank-signoff-5, top-signoff-3 |
+| scan shift simulation | every chain flushed | 4 chains of the partition; 9 chains of the top (7,184 or 7,185 mesh registers, 133 ring registers) | bank-signoff-1, top-eco-1 (make check-scan-top) |
+| four-state reset | no control output unknown after reset | pass | make check-reset in CI |
+| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 in control | lines 100% at both levels, branches 99.2% (top) and 100%; mutants 28 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | top-signoff-3, bank-signoff-5 |
+| RC correlation | global-route wire delay within 10% median error of extraction | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more); top 30.9% over 59,047 nets (20.5%) | bank-route-4, top-route-2 |
+| stage margins | drop to sign-off within each stage's margin | margins 0, 10 and 0 ps; partition -29.5, -26.1 and -37.6 ps; top +29.3, +42.9 and +33.3 ps to the timing before the ECO, +45.1, +58.7 and +49.1 ps after the second ECO, over every margin | bank-signoff-5, top-timing-4, `runs/stage_margins.rst` |
+| cells (plan) | about 26,000 a partition and 16,000 at the top | 26,399 and 48,781 after synthesis | bank-signoff-5, top-signoff-3 |
+
+`runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run at each level are in `runs/signoff.csv` (bank-signoff-5 and top-signoff-3).
 
 ## Open items
 
-- The top on the signed-off partition (`runs/top_route_4.rst`) is routed with no router violation (top-route-3) but not yet signed off. The sign-off command's timing checks alone (top-timing-3) read setup -31.6 ps on 22 endpoints, hold -2.1 ps on one and 28 pins over the slew limit, against -263.2 ps, -30.1 ps and 243 in the second pass; the worst paths end at snoop output registers on the edge clock branches. Through the hierarchy its clock reads 581.2 ps of insertion and 100.4 ps of skew at the slow corner, 0.4 ps over the limit. The other pending rows (IR, grid DRC, clocks, levels) still carry the second pass's figures. Its full `signoff run` with `--record`, flat timing, the clock through the hierarchy, the scan shift simulation and the wire correlation on the routed top are the next runs.
-- Global route reads the top's clock branches apart: after the tree stage's +11.3 ps, global route read -104.9 ps before repair, mostly between snoop output registers on the edge branches and the decision buffers that feed them. Repair closed it at global route (+1.7 ps). A trial rebalancing of the branches with the global route's parasitics made both worst slacks worse and is not in the flow.
-- The top's setup repair after the tree takes 50 minutes, and its hold repair at the chains' first registers about 12 minutes, on 6 threads.
-- The stage margins rest on the partition's third pass alone, where sign-off reads better than every stage. At the top it reads worse: its drops to the timing-only sign-off run are +29.3, +42.9 and +33.3 ps, over the margins of 0, 10 and 0 ps, so the margins must be set again from the top's data.
-- Wire delay at global route reads 33.6% (partition) and 30.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read within 13.4% and 20.5%. The top's figure is from the second pass, before its global route became resistance-aware.
-- The partition's ECO read its base extraction with 84 request-capture nets empty (a net named like a cell) and placed 101 more hold delay cells than needed; the final database is renamed and signs off.
-- The top's own cell count (48,789) is about three times the plan's estimate, within the size check's ceiling of 94,000.
-- Mutants: 28 of 30 and 17 of 20 in control at the top, 30 of 30 and 18 of 20 in the partition. The survivors are written out in `runs/mutants.rst`.
-- The hand-off views have not been built from the top of this pass, and the release is not made. The read-back check passed on views written by hand from the partition's final database and the second pass's top.
+- The top is not signed off. Its second ECO closes what the sign-off extraction shows and then spoils the nets that it touches, since its session times new and changed nets without parasitics: sign-off reads -47.4 ps through one of the ECO's own slew repeaters, a BUFx2 driving 27 fF (`runs/top_eco.rst`). The ECO needs parasitics for those nets, or a second pass on the extraction of its own result, before the top's full sign-off is run again. Hold misses by 5.7 ps on one scan input, and 12 pins are over the slew limit, the worst at two output port buffers.
+- The top's clock misses two of sign-off's clock targets on the ECO's database. One leaf net of 41 registers (under `clock_spine_1_1_0`) reaches 63.9 ps of slew at TT, over 60 ps, since the tree builder's clusters hold up to 40 sinks over 80 um. The south edge branch of `clock_spine_1_0_1`, which serves two snoop output registers, still reaches them 50.9 ps after the port registers' mean at FF (limit 50 ps), after the ECO took one of its two buffer levels away.
+- The ECO takes out the decap cells with the fillers (`remove_fillers`), so both levels' final databases have none (124,416 at the top and 23,800 in the partition before the ECO). A trial that kept them stopped in detailed placement, since the locked decaps leave no site for the ECO's new cells.
+- The partition's signed-off database has one don't-use cell (a NOR2xp67 from its ECO's setup repair, before the ECO set the list). A rebuild of the partition from this commit gives a database without it.
+- Wire delay at global route reads 33.6% (partition) and 30.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). The top's figure predates its resistance-aware global route.
+- The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read better than extraction by 29 to 43 ps, and the margins hold only with the ECO on sign-off's extraction (`runs/stage_margins.rst`).
+- Flat timing of the whole block has not been run on a database of this pass (`make check-flat-top`).
+- The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
+- The mutants that survive are written out in `runs/mutants.rst`.
 
 ## Using it
 
@@ -57,12 +64,12 @@ The project needs these tools, all on the machine's image: the `signoff` command
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: lock, bench with coverage and mutants at both levels, model tests, the four-state reset check, the partition through placement with its checks, and `signoff run --early` on both levels |
-| `make signoff` | both levels to GDS with the partition's ECO, `signoff run` at each level, and the project's own checks (reset, SLVT share, hold buffers, utilization, channels, scan shift, flat timing, insertion and skew through the hierarchy, stage margins, wire-delay correlation), each with its failing case |
+| `make signoff` | both levels to GDS with their ECOs, `signoff run` at each level, and the project's own checks (reset, SLVT share, hold buffers, utilization, channels, scan shift, flat timing, insertion and skew through the hierarchy, stage margins, wire-delay correlation), each with its failing case |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 | `make bank-place`, `make bank-finish`, `make bank-eco` | the partition through placement, to GDS, and the ECO on sign-off's extraction |
-| `make bank-abstract` | the partition's LEF and timing views for the top, one session a corner, from the database after the ECO, which every stage of the top reads (`make bank-abstract-route` writes them from the database before the ECO) |
-| `make top-place`, `make top-grt`, `make top-finish` | the top through placement, through global route, and to GDS (detailed route on 12 threads, the other stages on 6) |
+| `make bank-abstract` | the partition's LEF and timing views for the top, one session a corner, from the database after the ECO, which every stage of the top reads |
+| `make top-place`, `make top-grt`, `make top-finish`, `make top-eco` | the top through placement, through global route, to GDS (detailed route on 12 threads, the other stages on 6), and the ECO on sign-off's extraction |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints), each read back by `make handoff-check` in the tool that takes it |
 | `make own-checks` | the project's own target checks |
 | `make check-margins` | each stage's setup WNS at both levels against the sign-off WNS of the same run, failing where a drop exceeds the stage's margin in `flow/common/stage_margins.mk` |
