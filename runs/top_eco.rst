@@ -215,3 +215,9 @@ hold WNS, func FF                -2.1 ps         -6.9 ps         -5.7 ps
 pins over the slew limit, SS     28              119             12
 skew through the hierarchy, SS   100.4 ps        82.6 ps         82.8 ps
 ===============================  ==============  ==============  ==============
+
+Flat timing of the second ECO's database (``make check-flat-top``, with the
+partitions' final netlists and extraction) read setup -55.05 ps (TNS
+-359.39 ps) and hold +11.77 ps in the functional mode at the slow corner.
+Its other five sessions were still running when this record was written and
+are not recorded.

@@ -53,7 +53,7 @@ The top of the third pass was built from synthesis against the signed-off partit
 - The partition's signed-off database has one don't-use cell (a NOR2xp67 from its ECO's setup repair, before the ECO set the list). A rebuild of the partition from this commit gives a database without it.
 - Wire delay at global route reads 33.6% (partition) and 30.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). The top's figure predates its resistance-aware global route.
 - The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read better than extraction by 29 to 43 ps, and the margins hold only with the ECO on sign-off's extraction (`runs/stage_margins.rst`).
-- Flat timing of the whole block has not been run on a database of this pass (`make check-flat-top`).
+- Flat timing of the whole block (`make check-flat-top`) on the second ECO's database reads setup -55.1 ps and hold +11.8 ps in the functional mode at the slow corner, in line with the top's own -47.4 ps. Its other five sessions (the fast and typical corners, and shift mode) were not finished.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
 
