@@ -39,7 +39,7 @@ The top of the third pass was built from synthesis against the signed-off partit
 | scan shift simulation | every chain flushed | 4 chains of the partition; 9 chains of the top (7,184 or 7,185 mesh registers, 133 ring registers) | bank-signoff-1, top-eco-1 (make check-scan-top) |
 | four-state reset | no control output unknown after reset | pass | make check-reset in CI |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 in control | lines 100% at both levels, branches 99.2% (top) and 100%; mutants 28 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | top-signoff-3, bank-signoff-5 |
-| RC correlation | global-route wire delay within 10% median error of extraction | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more); top 30.9% over 59,047 nets (20.5%) | bank-route-4, top-route-2 |
+| RC correlation | global-route wire delay within 10% median error of extraction | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more); top 29.9% over 55,676 nets (18.8%) | bank-route-4, top-route-3 (a0b3cdf, make check-rc-top) |
 | stage margins | drop to sign-off within each stage's margin | margins 0, 10 and 0 ps; partition -29.5, -26.1 and -37.6 ps; top +29.3, +42.9 and +33.3 ps to the timing before the ECO, +45.1, +58.7 and +49.1 ps after the second ECO, over every margin | bank-signoff-5, top-timing-4, `runs/stage_margins.rst` |
 | cells (plan) | about 26,000 a partition and 16,000 at the top | 26,399 and 48,781 after synthesis | bank-signoff-5, top-signoff-3 |
 
@@ -48,11 +48,11 @@ The top of the third pass was built from synthesis against the signed-off partit
 ## Open items
 
 - The top is not signed off. Its second ECO closes what the sign-off extraction shows and then spoils the nets that it touches, since its session times new and changed nets without parasitics: sign-off reads -47.4 ps through one of the ECO's own slew repeaters, a BUFx2 driving 27 fF (`runs/top_eco.rst`). The ECO needs parasitics for those nets, or a second pass on the extraction of its own result, before the top's full sign-off is run again. Hold misses by 5.7 ps on one scan input, and 12 pins are over the slew limit, the worst at two output port buffers.
-- The top's clock misses two of sign-off's clock targets on the ECO's database. One leaf net of 41 registers (under `clock_spine_1_1_0`) reaches 63.9 ps of slew at TT, over 60 ps, since the tree builder's clusters hold up to 40 sinks over 80 um. The south edge branch of `clock_spine_1_0_1`, which serves two snoop output registers, still reaches them 50.9 ps after the port registers' mean at FF (limit 50 ps), after the ECO took one of its two buffer levels away.
+- The top's clock misses two of sign-off's clock targets on the first ECO's database (top-signoff-3). The sign-off command's clock checks were not run on the second ECO's database, which leaves these branches as they were. One leaf net of 41 registers (under `clock_spine_1_1_0`) reaches 63.9 ps of slew at TT, over 60 ps, since the tree builder's clusters hold up to 40 sinks over 80 um. The south edge branch of `clock_spine_1_0_1`, which serves two snoop output registers, still reaches them 50.9 ps after the port registers' mean at FF (limit 50 ps), after the ECO took one of its two buffer levels away.
 - The ECO takes out the decap cells with the fillers (`remove_fillers`), so both levels' final databases have none (124,416 at the top and 23,800 in the partition before the ECO). A trial that kept them stopped in detailed placement, since the locked decaps leave no site for the ECO's new cells.
 - The partition's signed-off database has one don't-use cell (a NOR2xp67 from its ECO's setup repair, before the ECO set the list). A rebuild of the partition from this commit gives a database without it.
-- Wire delay at global route reads 33.6% (partition) and 30.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). The top's figure predates its resistance-aware global route.
-- The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read better than extraction by 29 to 43 ps, and the margins hold only with the ECO on sign-off's extraction (`runs/stage_margins.rst`).
+- Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
+- The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read better than extraction by 29 to 43 ps before the ECO and 45 to 59 ps after the second ECO, over the margins of 0, 10 and 0 ps, and the top's own margins are not yet derived (`runs/stage_margins.rst`). `make check-margins` fails at the top.
 - Flat timing of the whole block (`make check-flat-top`) on the second ECO's database reads setup -55.1 ps and hold +11.8 ps in the functional mode at the slow corner, in line with the top's own -47.4 ps. Its other five sessions (the fast and typical corners, and shift mode) were not finished.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
