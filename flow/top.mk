@@ -55,6 +55,9 @@ top-finish: top-route
 
 # last repairs on the routed database from sign-off's own extraction, written as the variant eco
 TOP_ECO_SPEF = build/signoff/sf_top.base_timing/parasitics
+# The ECO's incremental detailed route takes most of its time, so it runs on more threads than the
+# other stages, at a fixed count.
+TOP_ECO_THREADS ?= 10
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 
 top-base-timing: top-finish
@@ -63,7 +66,8 @@ top-base-timing: top-finish
 
 top-eco: top-base-timing
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ECO_THREADS) OMP_NUM_THREADS=$(TOP_ECO_THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
 	  ECO_SETUP_MARGIN=10 ECO_SETUP_ITERATIONS=100 ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
 	  ECO_CLOCK_TCL=$(CURDIR)/flow/sf_top/clock_eco.tcl

@@ -43,6 +43,34 @@ if { [info exists ::env(ECO_CLOCK_TCL)] } {
 }
 
 remove_fillers
+
+# Nets that the ECO changes are timed from a placement estimate with the fitted layer RC, and the others
+# keep their extraction. With no source set the session timed a changed net with no wire at all
+# (EST-0027), and the second top ECO's slew repeaters were sized for loads that extraction then read at
+# up to 27 fF. The estimate of every net sets the source and readies the estimator, the extraction is
+# read over it again, and the nets that the clock edits changed get their estimate back.
+proc estimate_changed_nets { before } {
+  set count 0
+  dict for {name items} [net_pins [ord::get_db_block]] {
+    if { [dict exists $before $name] && [dict get $before $name] == $items } {
+      continue
+    }
+    set net [sta::find_net $name]
+    if { $net == "NULL" } {
+      utl::error FLW 964 "net $name not found by the timer"
+    }
+    est::estimate_parasitic_net $net
+    incr count
+  }
+  utl::info FLW 963 "$count changed nets estimated"
+}
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+estimate_changed_nets $before
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
@@ -65,6 +93,7 @@ repair_hold_in_mode $::env(ECO_HOLD_MARGIN) $hold_buffers ""
 source $::env(SHIFT_SDC)
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+estimate_changed_nets $before
 repair_hold_in_mode $::env(ECO_HOLD_MARGIN) $hold_buffers ""
 set_dont_use $hold_buffers
 source $::env(FUNC_SDC)
@@ -155,6 +184,10 @@ foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
 }
 close $report
 utl::info FLW 960 "ECO reroutes $rerouted nets"
+
+# Decaps and fillers go back before the router, as in the flow's own routing stage, so that it sees
+# them. Decaps placed after routing can break spacing to the wires beside them.
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_route -end_incremental
 
 # The router settles within a few iterations here, and the two markers at the tag RAMs' lowest pins
@@ -162,8 +195,6 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 check_antennas
 
-# Fillers only: decaps placed after routing can break spacing to the wires beside them.
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 

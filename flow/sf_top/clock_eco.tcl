@@ -50,3 +50,115 @@ foreach edge [$block getInsts] {
   }
 }
 utl::info FLW 981 "$removed single-register leaf buffers removed from the edge branches"
+
+# edge branches left with one buffer
+# After the step above the south edge branch of clock_spine_1_0_1 kept the tree builder's root buffer
+# driving its two registers alone, and in top-signoff-3 they came 50.9 ps after the port registers'
+# mean at the fast corner (limit 50 ps). Such a buffer is taken out and its registers hang on the edge
+# buffer.
+set bypassed 0
+foreach edge [$block getInsts] {
+  if { ![string match clock_spine_*_edge [$edge getName]] } {
+    continue
+  }
+  set edge_net [output_net $edge]
+  set roots [buffers_driven $edge_net]
+  if { [llength $roots] != 1 || [llength [$edge_net getITerms]] != 2 } {
+    continue
+  }
+  set root [lindex $roots 0]
+  set root_net [output_net $root]
+  if { [llength [buffers_driven $root_net]] > 0 } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm getInst] != $root } {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  utl::info FLW 982 "[llength $sinks] registers moved from [$root getName] onto [$edge_net getName]"
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  foreach iterm $sinks {
+    $iterm connect $edge_net
+  }
+  incr bypassed
+}
+utl::info FLW 983 "$bypassed edge branches lost their last buffer"
+
+# leaves over the clock slew limit
+# A few leaves of 40 registers spread far enough that their clock-pin slew reached 63.9 ps at the
+# typical corner in top-signoff-3 (limit 60 ps), and 67.8 ps at the slow corner. A leaf whose worst
+# clock-pin slew at the slow corner is over 55 ps gets a second buffer of its driver's type, fed from the
+# driver's input and placed among the half of its registers farther from the driver.
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+set split_slew 55.0
+set worst_slew [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set name [$net getName]
+  if { ![dict exists $worst_slew $name] || $slew > [dict get $worst_slew $name] } {
+    dict set worst_slew $name $slew
+  }
+}
+set split 0
+dict for {name slew} $worst_slew {
+  if { $slew <= $split_slew } {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  if { ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sinks] / 2 }]
+  set groups [list [lrange $sinks 0 [expr { $half - 1 }]] [lrange $sinks $half end]]
+  lassign [$driver getLocation] driver_x driver_y
+  set far ""
+  set far_distance -1
+  foreach group $groups {
+    set x [expr { round([::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])) }]
+    set y [expr { round([::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group])) }]
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance > $far_distance } {
+      set far_distance $distance
+      set far [list $group $x $y]
+    }
+  }
+  lassign $far group x y
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+  }
+  set split_net [add_buffer [$driver getName]_split [[$driver getMaster] getName] \
+    [[$driver findITerm A] getNet] $x $y]
+  foreach sink $group {
+    [lindex $sink 0] connect $split_net
+  }
+  utl::info FLW 984 "[llength $group] of [llength $sinks] registers of $name moved to [$split_net getName] ([format %.1f $slew] ps)"
+  incr split
+}
+utl::info FLW 985 "$split clock leaves split"
