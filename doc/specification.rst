@@ -337,6 +337,17 @@ insertion through the hierarchy              584.8   458.8    391.5
 skew through the hierarchy                   80.8    60.0     50.2
 ===========================================  ======  =======  ======
 
+The top's ECO edits the routed tree once more before its data repairs. A
+register that a leaf buffer of an edge branch drives alone is moved onto the
+leaf's input, and a branch left with one buffer that drives registers alone
+loses that buffer too, so the two snoop output registers at the south edge
+of ``clock_spine_1_0_1`` hang on their edge buffer. A leaf whose worst
+clock-pin slew at the slow corner is over 55 ps gets a second buffer of its
+type for the half of its registers farther from its driver. The 60 ps limit
+on clock-pin slew applies at the typical corner, where these leaves read
+about 6% less than at the slow corner, and six leaves of 40 or 41 registers
+were split in top-eco-3.
+
 Skew through the hierarchy is at most 100 ps, so the top's registers are
 delayed to the mean arrival at the partitions' registers. The partition's
 own tree is the segment furthest over its budget. With SLVT buffers in

@@ -64,12 +64,14 @@ top-base-timing: top-finish
 	-signoff run signoff/sf_top.toml -D variant=base --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.base_timing
 	test -s $(TOP_ECO_SPEF)/SS.spef
 
+# Hold is repaired to 5 ps, since the third ECO's session read +3.1 ps where sign-off then read -2.8 ps
+# on a scan input.
 top-eco: top-base-timing
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ECO_THREADS) OMP_NUM_THREADS=$(TOP_ECO_THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
-	  ECO_SETUP_MARGIN=10 ECO_SETUP_ITERATIONS=100 ECO_HOLD_MARGIN=3 ECO_ROUTE_ITERATIONS=20 \
+	  ECO_SETUP_MARGIN=10 ECO_SETUP_ITERATIONS=100 ECO_HOLD_MARGIN=5 ECO_ROUTE_ITERATIONS=20 \
 	  ECO_CLOCK_TCL=$(CURDIR)/flow/sf_top/clock_eco.tcl
 	$(TOP_ECO_ORFS) do-finish
 	$(TOP_ECO_ORFS) do-gds

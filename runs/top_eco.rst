@@ -221,3 +221,66 @@ partitions' final netlists and extraction) read setup -55.05 ps (TNS
 -359.39 ps) and hold +11.77 ps in the functional mode at the slow corner.
 Its other five sessions were still running when this record was written and
 are not recorded.
+
+Third ECO (top-eco-3)
+---------------------
+
+Three changes went into the ECO at d5958ba. The session now estimates every
+net from placement with the fitted layer RC, reads the extraction over that
+estimate and estimates again each net whose pins the ECO changes, after the
+clock edits and again after the shift-mode constraints read the SPEF a
+second time. The clock step takes the last buffer out of an edge branch
+that drives registers alone, and gives each leaf whose worst clock-pin slew
+at the slow corner is over 55 ps a second buffer for the half of its
+registers farther from its driver. Decaps and fillers are placed again
+before the ECO's router.
+
+.. code-block:: text
+
+   [INFO FLW-0982] 2 registers moved from clkbuf_0_clock_spine_1_0_1_south_edge_output onto clock_spine_1_0_1_south_edge_output
+   [INFO FLW-0984] 20 of 41 registers of clknet_leaf_1_clock_spine_1_1_0_output_regs moved to clkbuf_leaf_1_clock_spine_1_1_0_output_regs_split_output (67.8 ps)
+   [INFO FLW-0985] 6 clock leaves split
+   [INFO FLW-0963] 16 changed nets estimated
+   worst slack max -32.7
+   [INFO RSZ-0038] Inserted 80 buffers in 90 nets.
+       final |  0 |  44 |  1 |  0 |  6 | +0.0% |  10.104 | ... |  0 | g_request\[1\].u_register/req_data\[12\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   [INFO FLW-0962] 145 cells changed, 1914 nets beside them taken again
+   [INFO DPL-0001] Placed 159890 filler instances.
+   [INFO DRT-0199]   Number of violations = 12472.
+   [INFO DRT-0199]   Number of violations = 0.
+
+No ``EST-0027`` line remains in the log. The router started from about as
+many violations as without the decaps (12,472 against 12,291) and reached
+none at its ninth iteration, and the final database holds 124,338 decaps
+(124,416 before the ECO). The ECO took 45 minutes on 10 threads, and the
+finish stage and the GDS another 10.
+
+The full sign-off run on it (top-signoff-4, at d5958ba) found three kinds
+of miss.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1045 s
+           fail opens: 3 of 56822 signal nets open: clkbuf_leaf_1_clock_spine_1_1_0_output_regs_split_output (g_decision[2].u_buffer/older[0][0]$_DFFE_PP_/CLK on M1 at 403.893 158.362 um does not reach clkload200/A), ...
+   FAIL  slack        30 of 33 items passed, 597 s
+           fail setup/func/SS: -0.056722 ns (at least 0), u_bank0/dec_valid to g_snoop[1].u_snoop/snoop_data[31]$_DFF_P_/D; 7 of 17442 endpoints miss, by 0.1466 ns in all
+           fail hold/func/FF: -0.00275 ns (at least 0), g_arbiter[5].u_arbiter/credits[2]$_SDFF_PN0_/QN to g_arbiter[7].u_arbiter/after_last[2]$_SDFFE_PN0P_/SI; 2 of 17411 endpoints miss
+   FAIL  electrical   7 of 13 items passed, 592 s
+           fail slew/func/SS: 12 pins over; worst input199/A 0.4229 ns (at most 0.32), input49/A 0.3687 ns (at most 0.32)
+
+Three of the six split leaves were open. The clock step ran before the
+incremental global route started, so the router had no guides for the nets
+that it made. The setup miss runs through a BUFx24 in the spine that drives
+a 131 um net to two loads beside the north edge, and the slew at the far end
+was 323 ps. The ECO had rerouted that net, since a cell beside its loads
+changed, and its extraction now holds one 3.5 kOhm segment on a thin layer,
+6,140 Ohm in all against 2,589 Ohm in the routed top. The worst slew pin is
+the same kind of net, a port net that the ECO's slew repair buffered at the
+pin (``wire19451``, a BUFx16f) and that then ran 208 um to ``input199``.
+The top's own global route assigns layers by resistance and the ECO's
+incremental route did not.
+
+The fourth ECO starts the incremental route before the clock step, routes
+with ``-resistance_aware`` where the level's flow does, and repairs hold to
+5 ps, since this session read +3.1 ps where sign-off read -2.8 ps.

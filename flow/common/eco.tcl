@@ -37,12 +37,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# clock edits that the level asks for, before the data repairs see the tree
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Clock edits that the level asks for, before the data repairs see the tree. They follow the start of
+# the incremental route, which otherwise gives the nets that they make no guides: in top-eco-3 three
+# split clock leaves were left open.
 if { [info exists ::env(ECO_CLOCK_TCL)] } {
   source $::env(ECO_CLOCK_TCL)
 }
-
-remove_fillers
 
 # Nets that the ECO changes are timed from a placement estimate with the fitted layer RC, and the others
 # keep their extraction. With no source set the session timed a changed net with no wire at all
@@ -70,9 +74,6 @@ read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 estimate_changed_nets $before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
 # setup, then hold with the delay cells kept for hold alone, then shift-mode hold
 set list_file [open $::env(TECH_DIR)/hold_buffers.txt]
@@ -188,7 +189,15 @@ utl::info FLW 960 "ECO reroutes $rerouted nets"
 # Decaps and fillers go back before the router, as in the flow's own routing stage, so that it sees
 # them. Decaps placed after routing can break spacing to the wires beside them.
 filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
-global_route -end_incremental
+
+# The level's own global route assigns layers by resistance, and so does the ECO's. Without it the
+# third top ECO rerouted a 131 um snoop net with one 3.5 kOhm segment on a thin layer, and sign-off
+# read 323 ps of slew at its end and setup -56.7 ps through it.
+set route_options {}
+if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 } {
+  lappend route_options -resistance_aware
+}
+global_route -end_incremental {*}$route_options
 
 # The router settles within a few iterations here, and the two markers at the tag RAMs' lowest pins
 # stayed through all 64 of the first ECO's iterations.
