@@ -68,3 +68,7 @@ top-eco-1,a77c8ae (ECO of top-route-3 on top-timing-3's extraction; repairs with
 top-signoff-3,209ca79 (top-eco-1's database),sf_top,signoff,-277.9,-10660,-6.9,0,0,8334.3,top_eco.rst
 top-eco-2,b5b46ce (ECO of top-route-3 again with the don't-use list set),sf_top,eco,-31.6 (+10.0 in its own session),-135.5,-2.1 (+3.1 in its own session),,0,,top_eco.rst
 top-timing-4,b5b46ce (signoff --only corners,parasitics,slack,electrical on top-eco-2),sf_top,signoff (timing only),-47.4,-279.9,-5.7,0,,,top_eco.rst
+top-eco-3,d5958ba (ECO of top-route-3 with changed nets estimated; six clock leaves split; decaps placed before its router),sf_top,eco,-31.6 (+10.1 in its own session),-135.5,-2.1 (+3.1 in its own session),,0,,top_eco.rst
+top-signoff-4,d5958ba (top-eco-3's database; three split clock leaves open),sf_top,signoff,-56.7,-146.6,-2.8,0,0,8352.4,top_eco.rst
+top-eco-4,c017387 (ECO of top-route-3; clock edits after the incremental route starts; resistance-aware incremental route; hold to 5 ps),sf_top,eco,-31.6 (+10.1 in its own session),-135.5,-2.1 (+5.1 in its own session),,0,,top_eco.rst
+top-signoff-5,c017387 (top-eco-4's database),sf_top,signoff,-45.7,-156.0,+4.6,0,0,8353.7,top_eco.rst

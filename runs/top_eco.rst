@@ -281,6 +281,85 @@ pin (``wire19451``, a BUFx16f) and that then ran 208 um to ``input199``.
 The top's own global route assigns layers by resistance and the ECO's
 incremental route did not.
 
+The run's other checks passed, DRC on the database with the decaps among
+them, and both clock targets were met: clock-pin slew 47.2 ps at the typical
+corner (63.9 ps in top-signoff-3) and the port registers within 43.4 ps of
+their mean at the fast corner (50.9 ps), the worst now a snoop output
+register at the north edge. The clock figures were read with three split
+leaves open, so they are confirmed on the fourth ECO below.
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 2326 s
+   PASS  drc          3 of 3 items passed, 3926 s
+   SIGNOFF FAIL sf_top (not signed off): 24 passed; failed: routing, lvs, parasitics, slack, electrical
+
 The fourth ECO starts the incremental route before the clock step, routes
 with ``-resistance_aware`` where the level's flow does, and repairs hold to
 5 ps, since this session read +3.1 ps where sign-off read -2.8 ps.
+
+Fourth ECO (top-eco-4)
+----------------------
+
+The fourth ECO ran at c017387 on the same routed database and extraction.
+Its session read the same figures as the third up to the hold repair, which
+now inserted 25 and 1 delay cells to reach +5.1 ps. The router reached no
+violation at its ninth iteration, and the ECO took 54 minutes on 10 threads
+while the third ECO's sign-off run shared the machine.
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 80 buffers in 90 nets.
+       final |  0 |  44 |  1 |  0 |  6 | +0.0% |  10.104 | ... |  0 | g_request\[1\].u_register/req_data\[12\]$_DFF_P_/D
+       final |  0 |  25 |  0 | +0.0% |  5.085 |  0.000 | u_registers/g_bank[6].g_counter[3].count[19]$_SDFF_PP0_/SI
+   [INFO FLW-0962] 162 cells changed, 2107 nets beside them taken again
+   [INFO FLW-0960] ECO reroutes 274 nets
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its full sign-off run (top-signoff-5, at c017387) closed the opens, hold and
+all but one slew pin. Setup still missed on 10 endpoints.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 644 s
+   FAIL  electrical   11 of 13 items passed, 661 s
+           fail slew/func/SS: 1 pins over; worst g_snoop[3].u_snoop/wire16845/A 0.3363 ns (at most 0.32)
+   FAIL  slack        32 of 33 items passed, 664 s
+           fail setup/func/SS: -0.04568 ns (at least 0), g_decision[6].u_buffer/empty$_SDFF_PN1_/QN to g_snoop[2].u_snoop/snoop_data[14]$_DFF_P_/D; 10 of 17442 endpoints miss, by 0.156 ns in all
+   PASS  routing      6 of 6 items passed, 1240 s
+   PASS  lvs          7 of 7 items passed, 1202 s
+   PASS  clocks       16 of 16 items passed, 2525 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL sf_top (not signed off): 27 passed; failed: slack, electrical
+
+Both clock targets hold on this database with every leaf routed: clock-pin
+slew 47.4 ps at the typical corner, and the port registers within 32.2,
+39.0 and 43.3 ps of their mean at the slow, typical and fast corners. IR
+drop is 1.41% (VDD) and 1.45% (VSS), and hold is +4.6 ps.
+
+   96   56.7566    0.1240    0.1097    1.0995 v g_decision[6].u_buffer/place16468/Y (BUFx5_ASAP7_75t_L)
+    1    1.2763    0.0290    0.1764    1.2759 v g_decision[6].u_buffer/_2800_/Y (OA211x2_ASAP7_75t_R)
+
+The worst path is the routed top's own worst class, a decision buffer's
+``empty`` flag fanning out to about 300 loads through four BUFx5 stages. The
+ECO's session had read it above +10 ps. Its nets were among the 2,107 that
+the ECO takes up again because a cell beside one of their pins changed, and
+the session times those nets by the extraction from before the reroute.
+What the router then makes of them only the next extraction shows.
+
+The ECO therefore runs a second pass, on the extraction of the first pass's
+database and without the clock step (``make top-eco-first``,
+``make top-eco-first-timing`` and ``make top-eco``). Its own changes are a
+small fraction of the first pass's, so far fewer nets are taken up again.
+A second pass also keeps the repairs' parasitics source fixed: on a design
+that it finds routed, ``repair_timing`` switches to the router's
+parasitics, and in a trial on the partition that stopped with RSZ-0074 when
+the incremental global route could not build a tree from the kept guides,
+so ``eco.tcl`` reports the design as unrouted for the duration of its
+repairs.
+
+The second pass's setup repair ended its session with GRT-0703 at its 42nd
+iteration (no segment of the incremental route reaches the pin that a move
+changed), the same with a fresh global route before the incremental one. It
+stood at +5.0 ps in its own session after 40 iterations, so ``make top-eco``
+bounds the second pass to 40.
