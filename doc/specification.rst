@@ -631,12 +631,13 @@ Against the sign-off timing of the routed top before its ECO (top-timing-3,
 global route (top-grt-5) are +29.3, +42.9 and +33.3 ps, over every margin.
 The worst paths end at snoop output registers on the edge clock branches
 and start at the decision buffers' widest fanouts, whose wires the estimates
-read short. The top's ECO on sign-off's own extraction (top-eco-2) has not
-closed that gap: its sign-off timing (top-timing-4) reads -47.4 ps, since the
-ECO's session times the nets that it changes without parasitics. No margin
-has been derived for the top from its own data yet. Margins that cover the
-drops before the ECO with the partition's guard would be 35, 50 and 40 ps,
-and the top's setup repair at each stage would have to reach that far.
+read short. The top's ECO on sign-off's own extraction has not closed that
+gap: its last full sign-off (top-signoff-5) reads -45.7 ps, through nets
+that the ECO rerouted beside its changes, so the drops are +43.4, +57.0 and
++47.4 ps. No margin has been derived for the top from its own data yet.
+Margins that cover these drops with the partition's guard would be about 50,
+65 and 55 ps, and the top's setup repair at each stage would have to reach
+that far.
 
 The margins stand in ``flow/common/stage_margins.mk``, which both flows read.
 ``make check-margins`` reads each stage's WNS and the sign-off WNS of the

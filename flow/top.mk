@@ -12,7 +12,7 @@ TOP_PLACE_ABSTRACT ?= final
 TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/$(TOP_PLACE_ABSTRACT)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-grt top-route top-finish top-base-timing top-eco-first top-eco-first-timing top-eco top-image top-signoff handoff handoff-check handoff-check-fault
+  top-cts top-grt top-route top-finish top-base-timing top-eco top-image top-signoff handoff handoff-check handoff-check-fault
 
 top-synth: bank-abstract-$(TOP_PLACE_ABSTRACT)
 	$(TOP_PLACE_ORFS) synth
@@ -64,37 +64,15 @@ top-base-timing: top-finish
 	-signoff run signoff/sf_top.toml -D variant=base --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.base_timing
 	test -s $(TOP_ECO_SPEF)/SS.spef
 
-# The ECO runs twice. The first pass edits the clock and repairs from the routed top's extraction, and
-# the second repairs from the extraction of the first pass's database, since the nets that the first
-# pass reroutes beside its changes come out of the router different from what its session timed.
-# The second pass's setup repair stops after 40 iterations, since its 42nd move ended the session with
-# GRT-0703 (no segment of the incremental route reaches the pin), with or without a fresh global route
-# first. It stood at +5.0 ps in its own session after 40.
 # Hold is repaired to 5 ps, since the third ECO's session read +3.1 ps where sign-off then read -2.8 ps
 # on a scan input.
-TOP_ECO_FIRST_RESULTS = $(TOP_WORK)/results/asap7/sf_top/eco_first
-TOP_ECO_FIRST_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco_first
-TOP_ECO_FIRST_SPEF = build/signoff/sf_top.eco_first_timing/parasitics
-TOP_ECO_REPAIRS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_ROUTE_ITERATIONS=20
-
-top-eco-first: top-base-timing
-	mkdir -p $(TOP_ECO_FIRST_RESULTS)
-	$(TOP_ECO_FIRST_ORFS) NUM_CORES=$(TOP_ECO_THREADS) OMP_NUM_THREADS=$(TOP_ECO_THREADS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) $(TOP_ECO_REPAIRS) ECO_SETUP_ITERATIONS=100 \
-	  ECO_CLOCK_TCL=$(CURDIR)/flow/sf_top/clock_eco.tcl
-	$(TOP_ECO_FIRST_ORFS) do-finish
-	$(TOP_ECO_FIRST_ORFS) do-gds
-
-top-eco-first-timing: top-eco-first
-	-signoff run signoff/sf_top.toml -D variant=eco_first --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.eco_first_timing
-	test -s $(TOP_ECO_FIRST_SPEF)/SS.spef
-
-top-eco: top-eco-first-timing
+top-eco: top-base-timing
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ECO_THREADS) OMP_NUM_THREADS=$(TOP_ECO_THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_BASE=eco_first ECO_SPEF_DIR=$(abspath $(TOP_ECO_FIRST_SPEF)) $(TOP_ECO_REPAIRS) ECO_SETUP_ITERATIONS=40
+	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
+	  ECO_SETUP_MARGIN=10 ECO_SETUP_ITERATIONS=100 ECO_HOLD_MARGIN=5 ECO_ROUTE_ITERATIONS=20 \
+	  ECO_CLOCK_TCL=$(CURDIR)/flow/sf_top/clock_eco.tcl
 	$(TOP_ECO_ORFS) do-finish
 	$(TOP_ECO_ORFS) do-gds
 

@@ -72,3 +72,4 @@ top-eco-3,d5958ba (ECO of top-route-3 with changed nets estimated; six clock lea
 top-signoff-4,d5958ba (top-eco-3's database; three split clock leaves open),sf_top,signoff,-56.7,-146.6,-2.8,0,0,8352.4,top_eco.rst
 top-eco-4,c017387 (ECO of top-route-3; clock edits after the incremental route starts; resistance-aware incremental route; hold to 5 ps),sf_top,eco,-31.6 (+10.1 in its own session),-135.5,-2.1 (+5.1 in its own session),,0,,top_eco.rst
 top-signoff-5,c017387 (top-eco-4's database),sf_top,signoff,-45.7,-156.0,+4.6,0,0,8353.7,top_eco.rst
+top-eco-5,e443811 (second ECO pass on top-signoff-5's extraction; four attempts),sf_top,eco (second pass),-45.7 (session; stopped by GRT-0703 in setup repair),-156.0,+4.6,,,,top_eco.rst

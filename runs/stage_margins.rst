@@ -82,30 +82,36 @@ skew the estimates before routing read smaller than extraction does.
 After the ECO
 ~~~~~~~~~~~~~
 
-The top's second ECO (top-eco-2, ``runs/top_eco.rst``) repairs setup on the
-sign-off command's extraction of top-route-3. The sign-off command's timing
-checks on its database (top-timing-4) read -47.4 ps of setup, so the drops
-grow.
+The top's ECO repairs setup on the sign-off command's extraction of
+top-route-3 (``runs/top_eco.rst``). Its second run read -47.4 ps in the
+sign-off command's timing checks (top-timing-4), through repeaters that its
+session had sized without their wires' parasitics. The fourth run, which
+estimates the nets that it changes, read -45.7 ps in its full sign-off
+(top-signoff-5), through nets that it had rerouted beside its changes.
 
-===============================  ==========  ====================  ======
-stage                            WNS         drop to top-timing-4  margin
-===============================  ==========  ====================  ======
-placement (top-place-14)         -2.3 ps     +45.1 ps              0 ps
-clock tree (top-cts-10)          +11.3 ps    +58.7 ps              10 ps
-global route (top-grt-5)         +1.7 ps     +49.1 ps              0 ps
-sign-off timing (top-timing-4)   -47.4 ps
-===============================  ==========  ====================  ======
+===============================  ==========  ====================  =====================  ======
+stage                            WNS         drop to top-timing-4  drop to top-signoff-5  margin
+===============================  ==========  ====================  =====================  ======
+placement (top-place-14)         -2.3 ps     +45.1 ps              +43.4 ps               0 ps
+clock tree (top-cts-10)          +11.3 ps    +58.7 ps              +57.0 ps               10 ps
+global route (top-grt-5)         +1.7 ps     +49.1 ps              +47.4 ps               0 ps
+sign-off                                     -47.4 ps              -45.7 ps
+===============================  ==========  ====================  =====================  ======
 
-The worst sign-off path after the ECO ends through one of the ECO's own
-repeaters (``g_request[7].u_register/wire19389``, a BUFx2 driving 27 fF at
-283 ps of slew), which the ECO's session sized without the wire's
-parasitics. ``make check-margins`` reads the top's full sign-off run, whose
-only run of this pass (top-signoff-3) was made on the first ECO's database
-(-277.9 ps), so the check fails at the top.
+``make check-margins`` reads the top's last full sign-off run
+(top-signoff-5) and fails at the top on all three stages.
+
+.. code-block:: text
+
+   sf_top   place        -2.3     -45.7    43.4     0.0  FAIL
+   sf_top   cts          11.3     -45.7    57.0    10.0  FAIL
+   sf_top   route         1.7     -45.7    47.4     0.0  FAIL
+   STAGE MARGINS FAIL
 
 Not run
 -------
 
-No full sign-off of the second ECO's database has been run. The margins
-rest on one run at each level, so their spread is not known, and the top's
-margins have not been derived from its own data.
+The margins rest on one run at each level, so their spread is not known.
+The top's margins have not been derived from its own data, since a margin
+that covers its drops (about 50 to 65 ps with the partition's guard) would
+call for a new pass of the top from placement, which was not run.

@@ -347,19 +347,35 @@ the ECO takes up again because a cell beside one of their pins changed, and
 the session times those nets by the extraction from before the reroute.
 What the router then makes of them only the next extraction shows.
 
-The ECO therefore runs a second pass, on the extraction of the first pass's
-database and without the clock step (``make top-eco-first``,
-``make top-eco-first-timing`` and ``make top-eco``). Its own changes are a
-small fraction of the first pass's, so far fewer nets are taken up again.
-A second pass also keeps the repairs' parasitics source fixed: on a design
-that it finds routed, ``repair_timing`` switches to the router's
-parasitics, and in a trial on the partition that stopped with RSZ-0074 when
-the incremental global route could not build a tree from the kept guides,
-so ``eco.tcl`` reports the design as unrouted for the duration of its
-repairs.
+Second pass
+-----------
 
-The second pass's setup repair ended its session with GRT-0703 at its 42nd
-iteration (no segment of the incremental route reaches the pin that a move
-changed), the same with a fresh global route before the incremental one. It
-stood at +5.0 ps in its own session after 40 iterations, so ``make top-eco``
-bounds the second pass to 40.
+A second pass of the ECO on the extraction of the fourth ECO's database
+(top-signoff-5), without the clock step, was tried at e443811. Its changes
+would be a small fraction of the first pass's, so far fewer nets would be
+taken up again. Its session read the same figures as sign-off (-45.7 ps and
++4.6 ps), and its slew repair inserted 10 buffers in 25 nets. Each of four
+attempts ended in the setup repair with the same error.
+
+.. code-block:: text
+
+   worst slack max -45.7
+   worst slack min 4.6
+   [INFO RSZ-0038] Inserted 10 buffers in 25 nets.
+       40* |  0 |  12 |  2 |  0 |  8 | +0.0% |  4.957 | ... |  38 | g_snoop\[2\].u_snoop/snoop_data\[37\]$_DFF_P_/D
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+===================================================  =========================================
+attempt                                              end
+===================================================  =========================================
+as the first pass                                    GRT-0703 after iteration 41, at +5.0 ps
+a fresh global route before the incremental one      GRT-0703 at the same move
+setup repair bounded to 40 iterations                GRT-0703 within iteration 40
+no pin swaps (``-skip_pin_swap``)                    GRT-0703 after iteration 80, at -15.5 ps
+===================================================  =========================================
+
+The error comes from the incremental global route that the repair keeps up
+to date, when a move changes a pin that the kept route no longer reaches.
+The first pass, on the routed top's own guides, never met it. The flow stays
+at one pass (``make top-eco`` as at c017387), and the fourth ECO's database
+is the top's final one.

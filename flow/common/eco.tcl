@@ -1,9 +1,6 @@
 set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-# A second pass starts from the first pass's database, named by its flow variant, with the extraction
-# of that database.
-set eco_base [expr { [info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "base" }]
-load_design ../$eco_base/5_route.odb ../$eco_base/5_route.sdc
+load_design ../base/5_route.odb ../base/5_route.sdc
 # The flow's stage scripts each set the don't-use list, and load_design does not, so the ECO sets it.
 # Without it the top's ECO of a77c8ae buffered long wires with hold cells (HB1xp67).
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,14 +39,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The level's own global route assigns layers by resistance, and so does the ECO's. Without it the
-# third top ECO rerouted a 131 um snoop net with one 3.5 kOhm segment on a thin layer, and sign-off
-# read 323 ps of slew at its end and setup -56.7 ps through it.
-set route_options {}
-if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 } {
-  lappend route_options -resistance_aware
-}
 global_route -start_incremental
 
 # Clock edits that the level asks for, before the data repairs see the tree. They follow the start of
@@ -90,13 +79,6 @@ report_worst_slack -min -digits 1
 set list_file [open $::env(TECH_DIR)/hold_buffers.txt]
 set hold_buffers [read $list_file]
 close $list_file
-# repair_timing switches to the router's parasitics on a design that it finds routed, and its
-# incremental global route then failed to build trees from the kept guides (RSZ-0074, in a trial on the
-# partition). The repairs see the design as unrouted, so the placement estimate stays in force.
-rename design_is_routed design_is_routed_in_database
-proc design_is_routed { args } {
-  return 0
-}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set setup_options {}
 if { [info exists ::env(ECO_SETUP_ITERATIONS)] } {
@@ -116,8 +98,6 @@ estimate_changed_nets $before
 repair_hold_in_mode $::env(ECO_HOLD_MARGIN) $hold_buffers ""
 set_dont_use $hold_buffers
 source $::env(FUNC_SDC)
-rename design_is_routed ""
-rename design_is_routed_in_database design_is_routed
 
 # Only new and resized cells move: the others are locked around legalisation.
 set locked {}
@@ -195,8 +175,7 @@ foreach inst $changed {
 utl::info FLW 962 "[llength $changed] cells changed, [expr { $neighbours }] nets beside them taken again"
 
 # Nets with a marker left by the router are taken again from scratch, with fresh pin access.
-set drc_report [expr { $eco_base == "base" ? "5_route_drc.rpt" : "eco_route_drc.rpt" }]
-set report [open $::env(REPORTS_DIR)/../$eco_base/$drc_report]
+set report [open $::env(REPORTS_DIR)/../base/5_route_drc.rpt]
 foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
   set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
   if { $net != "NULL" && [$net getWire] != "NULL" } {
@@ -210,6 +189,14 @@ utl::info FLW 960 "ECO reroutes $rerouted nets"
 # Decaps and fillers go back before the router, as in the flow's own routing stage, so that it sees
 # them. Decaps placed after routing can break spacing to the wires beside them.
 filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+
+# The level's own global route assigns layers by resistance, and so does the ECO's. Without it the
+# third top ECO rerouted a 131 um snoop net with one 3.5 kOhm segment on a thin layer, and sign-off
+# read 323 ps of slew at its end and setup -56.7 ps through it.
+set route_options {}
+if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 } {
+  lappend route_options -resistance_aware
+}
 global_route -end_incremental {*}$route_options
 
 # The router settles within a few iterations here, and the two markers at the tag RAMs' lowest pins
@@ -221,4 +208,4 @@ global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/../$eco_base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
