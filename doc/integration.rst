@@ -192,7 +192,7 @@ Hand-off views
 --------------
 
 The repository's make builds every view from a clean checkout. The views
-of the top's second ECO (top-eco-2) and of the partition's signed-off
+of the top's final database (top-eco-4) and of the partition's signed-off
 database were built and read back with no failure (``HANDOFF CHECK PASS``).
 The top's database is not signed off, so its views must be built again from
 the one that is.

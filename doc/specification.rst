@@ -346,7 +346,7 @@ clock-pin slew at the slow corner is over 55 ps gets a second buffer of its
 type for the half of its registers farther from its driver. The 60 ps limit
 on clock-pin slew applies at the typical corner, where these leaves read
 about 6% less than at the slow corner, and six leaves of 40 or 41 registers
-were split in top-eco-3.
+were split in top-eco-4.
 
 Skew through the hierarchy is at most 100 ps, so the top's registers are
 delayed to the mean arrival at the partitions' registers. The partition's

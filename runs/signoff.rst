@@ -210,3 +210,32 @@ die                    14,181.6 um2    14,311.7 um2
 
 Its figures replace the partition's in ``runs/signoff.csv``. The top was not
 signed off in the third pass.
+
+Top, third pass
+---------------
+
+The top's full runs of the third pass are recorded with its ECOs in
+``runs/top_eco.rst``. The last, top-signoff-5 at c017387 on the fourth ECO's
+database, took 66 minutes with ``-j 10`` and wrote the top's figures to
+``runs/signoff.csv`` with ``--record``.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 661 s
+           fail slew/func/SS: 1 pins over; worst g_snoop[3].u_snoop/wire16845/A 0.3363 ns (at most 0.32)
+   FAIL  slack        32 of 33 items passed, 664 s
+           fail setup/func/SS: -0.04568 ns (at least 0), g_decision[6].u_buffer/empty$_SDFF_PN1_/QN to g_snoop[2].u_snoop/snoop_data[14]$_DFF_P_/D; 10 of 17442 endpoints miss, by 0.156 ns in all
+   SIGNOFF FAIL sf_top (not signed off): 27 passed; failed: slack, electrical
+
+=====================  ==============  ==============  ==============
+figure                 top-signoff-3   top-signoff-4   top-signoff-5
+=====================  ==============  ==============  ==============
+setup slack, SS        -277.9 ps       -56.7 ps        -45.7 ps
+hold slack, FF         -6.9 ps         -2.8 ps         +4.6 ps
+slew misses, SS        119             12              1
+open nets              0               3               0
+clock slew, TT         63.9 ps         47.2 ps         47.4 ps
+port skew, FF          50.9 ps         43.4 ps         43.3 ps
+IR drop, VDD and VSS   1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%
+DRC                    pass            pass            pass
+=====================  ==============  ==============  ==============

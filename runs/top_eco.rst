@@ -152,8 +152,10 @@ Static IR drop and every sign-off check are unaffected, but a database
 without decaps has no on-die decoupling in its rows. A second ECO that
 removed only the cells of the fill list (4576ffc) stopped in detailed
 placement, which found no site for 116 of its new and resized cells among
-the locked decaps (DPL-0036), and the change was reverted. The decaps of
-both levels' final databases are open.
+the locked decaps (DPL-0036), and the change was reverted. From the third
+ECO on, the decaps are placed again with the fillers before the ECO's router
+(below), and the partition's signed-off database, made before that, still
+has none.
 
 Second ECO (top-eco-2)
 ----------------------
@@ -346,6 +348,16 @@ ECO's session had read it above +10 ps. Its nets were among the 2,107 that
 the ECO takes up again because a cell beside one of their pins changed, and
 the session times those nets by the extraction from before the reroute.
 What the router then makes of them only the next extraction shows.
+
+The project's own checks on this database: through the hierarchy
+(``make check-clock-top``) the clock reads 563.3 ps of insertion and 82.8 ps
+of skew at the slow corner, 67.0 ps at the fast and 71.7 ps at the typical
+corner. The SLVT share is 24.60% and hold buffers are 1.48% of cell area.
+The scan shift simulation flushes all 9 chains, and the hand-off views read
+back with ``HANDOFF CHECK PASS``. Flat timing with the partitions' final
+netlists and extraction (``make check-flat-top``) reads setup -50.5 ps and
+hold +11.7 ps in the functional mode at the slow corner, and hold +4.6 ps at
+the fast corner.
 
 Second pass
 -----------

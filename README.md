@@ -4,56 +4,54 @@ Samphire-SF is a page-classifying snoop filter for a 128-core server processor, 
 
 ![sf_top routed](doc/images/sf_top_final.png)
 
-The picture is the routed top after its second ECO (top-eco-2, made with the `make top-image` recipe at b5b46ce), with the eight partitions in two rows, the top's own logic and the crossbars in the spine between them, and the mesh ports' wires crossing the partitions on M7 to the north and south edges. Supply layers are hidden. The placed top and the placed partition are in `doc/images/sf_top_place.png` and `doc/images/sf_bank_place.png`, and the signed-off partition (bank-signoff-5, made by `make bank-image-final`) in `doc/images/sf_bank_final.png`.
+The picture is the top's final database after its fourth ECO (top-eco-4, made with the `make top-image` recipe at c017387), with the eight partitions in two rows, the top's own logic and the crossbars in the spine between them, and the mesh ports' wires crossing the partitions on M7 to the north and south edges. Supply layers are hidden. The placed top and the placed partition are in `doc/images/sf_top_place.png` and `doc/images/sf_bank_place.png`, and the signed-off partition (bank-signoff-5, made by `make bank-image-final`) in `doc/images/sf_bank_final.png`.
 
 ## Status
 
-The partition is signed off and the top is not. The release is not made.
+The partition is signed off and the top is not. The release is not made, since no `make signoff` has been run from a clean checkout.
 
 | level | verdict | run | database |
 |---|---|---|---|
 | `sf_bank` | SIGNOFF PASS | bank-signoff-5 | bank-eco-6 (10adc3e, pending rows of a6b896b) |
-| `sf_top` | SIGNOFF FAIL on slack, clocks and electrical, 26 checks passed | top-signoff-3 | top-eco-1 (209ca79) |
+| `sf_top` | SIGNOFF FAIL on slack and electrical, 27 checks passed | top-signoff-5 (c017387) | top-eco-4 (c017387) |
 
-The top of the third pass was built from synthesis against the signed-off partition's final views (`runs/top_route_4.rst`), routed with no violation (top-route-3) and repaired by an ECO on sign-off's own extraction (`runs/top_eco.rst`). The ECO session of a77c8ae had no don't-use list, so its slew repair buffered 75 long wires with hold cells, and the full sign-off of that database (top-signoff-3) read -277.9 ps of setup. Every check other than slack, clocks and electrical passed in that run, among them DRC, LVS, IR drop (1.41% and 1.45% against the top's 2%), equivalence, gate-level runs and mutants. The ECO was run again with the list set (top-eco-2, b5b46ce), and the sign-off command's timing checks alone read setup -47.4 ps on 19 endpoints, hold -5.7 ps on one scan input and 12 pins over the slew limit on it (top-timing-4). It has no full sign-off run yet.
+The top of the third pass was built from synthesis against the signed-off partition's final views (`runs/top_route_4.rst`), routed with no violation (top-route-3) and repaired by an ECO on sign-off's own extraction (`runs/top_eco.rst`). Its fourth ECO times the nets that it changes from a placement estimate with the fitted layer RC, splits the six clock leaves over 55 ps of slew, takes the last buffer out of one edge branch, routes by resistance and puts the decaps back before its router. Its full sign-off (top-signoff-5) passes every check but two: setup misses by 45.7 ps on 10 endpoints, and one pin is 16 ps over the slew limit. DRC, LVS, routing, clocks, IR drop, equivalence, gate-level runs and mutants pass, and hold is met (+4.6 ps).
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold slack not negative | partition: setup +37.3 ps, hold +9.4 ps | bank-signoff-5 |
-| | | top: setup -47.4 ps (19 endpoints) and hold -5.7 ps after the second ECO; -31.6 ps and -2.1 ps on the routed top before any ECO; -277.9 ps and -6.9 ps on the first ECO's database | top-timing-4 (b5b46ce), top-signoff-3 (209ca79) |
-| clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above, shift mode at both levels | bank-signoff-5, top-timing-4 |
-| uncertainty, port budgets | setup 30 ps, hold 8 ps; mesh 450 ps in and 400 ps out; ring 5 ns | held by the sign-off command's sdc check at both levels | bank-signoff-5, top-signoff-3 |
-| clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition alone 259.7 ps and 58.2 ps; through the hierarchy on the top 563.3 ps and 82.8 ps at SS (72.6 ps FF, 73.5 ps TT), against 581.2 ps and 100.4 ps before the ECO | bank-signoff-4, top-eco-2 (make check-clock-top) |
-| port registers near their mean arrival | within 50 ps (sign-off's clocks check) | 39.2 ps SS, 46.3 ps TT, 50.9 ps FF (2 registers over) | top-signoff-3 |
-| clock slew | at most 60 ps at TT (sign-off's clocks check) | 63.9 ps at one leaf net of 41 registers (14 pins over) | top-signoff-3 |
-| request to decision, uncontended | at most 8 cycles | 8 | bench latency, bank-signoff-5 and top-signoff-3 |
-| throughput, working set that fits | at least 3.6 requests a cycle | 3.72 | bench workload, bank-signoff-5 and top-signoff-3 |
-| miss-heavy throughput | reported, no target | 1.569 | bench victims, top-signoff-3 |
+| | | top: setup -45.7 ps (10 endpoints, TNS -156.0 ps), hold +4.6 ps; -31.6 ps and -2.1 ps on the routed top before the ECO | top-signoff-5 (c017387), top-timing-3 |
+| clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above, shift mode at both levels | bank-signoff-5, top-signoff-5 |
+| uncertainty, port budgets | setup 30 ps, hold 8 ps; mesh 450 ps in and 400 ps out; ring 5 ns | held by the sign-off command's sdc check at both levels | bank-signoff-5, top-signoff-5 |
+| clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition alone 259.7 ps and 58.2 ps; through the hierarchy on the top 563.3 ps and 82.8 ps at SS (67.0 ps FF, 71.7 ps TT), against 581.2 ps and 100.4 ps before the ECO | bank-signoff-4, top-eco-4 (make check-clock-top) |
+| port registers near their mean arrival | within 50 ps (sign-off's clocks check) | 32.2 ps SS, 39.0 ps TT, 43.3 ps FF | top-signoff-5 |
+| clock slew | at most 60 ps at TT (sign-off's clocks check) | 47.4 ps, no pin over | top-signoff-5 |
+| request to decision, uncontended | at most 8 cycles | 8 | bench latency, bank-signoff-5 and top-signoff-5 |
+| throughput, working set that fits | at least 3.6 requests a cycle | 3.72 | bench workload, bank-signoff-5 and top-signoff-5 |
+| miss-heavy throughput | reported, no target | 1.569 | bench victims, top-signoff-5 |
 | partition utilization | 52% | 52.33% placed | bank-place-7 (make check-utilization) |
 | channels | at most 12 um | 11.664 um | top-route-3 (make check-channels) |
-| outline | 2:1, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 by 110.43 um (14,311.7 um2); top 569.808 by 285.120 um (162,464 um2) | bank-signoff-5, top-signoff-3 |
-| SLVT share of cells | at most 35% | partition 29.58%, top 24.61% | bank-signoff-4, top-eco-2 |
-| hold buffers | under 8% of cell area | partition 6.26%, top 1.50% | bank-signoff-4, top-eco-2 |
-| static IR drop | 3% a rail, shared 1% partition and 2% top | partition 0.542%; top 1.41% VDD and 1.45% VSS | bank-signoff-5, top-signoff-3 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | bank-signoff-5, top-signoff-3 |
-| scan shift simulation | every chain flushed | 4 chains of the partition; 9 chains of the top (7,184 or 7,185 mesh registers, 133 ring registers) | bank-signoff-1, top-eco-1 (make check-scan-top) |
+| outline | 2:1, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 by 110.43 um (14,311.7 um2); top 569.808 by 285.120 um (162,464 um2) | bank-signoff-5, top-signoff-5 |
+| SLVT share of cells | at most 35% | partition 29.58%, top 24.60% | bank-signoff-4, top-eco-4 (make check-slvt-top) |
+| hold buffers | under 8% of cell area | partition 6.26%, top 1.48% | bank-signoff-4, top-eco-4 (make check-hold-top) |
+| static IR drop | 3% a rail, shared 1% partition and 2% top | partition 0.542%; top 1.41% VDD and 1.45% VSS | bank-signoff-5, top-signoff-5 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | bank-signoff-5, top-signoff-5 |
+| scan shift simulation | every chain flushed | 4 chains of the partition; 9 chains of the top (7,184 or 7,185 mesh registers, 133 ring registers) | bank-signoff-1, top-eco-4 (make check-scan-top) |
 | four-state reset | no control output unknown after reset | pass | make check-reset in CI |
-| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 in control | lines 100% at both levels, branches 99.2% (top) and 100%; mutants 28 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | top-signoff-3, bank-signoff-5 |
+| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 in control | lines 100% at both levels, branches 99.2% (top) and 100%; mutants 28 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | top-signoff-5, bank-signoff-5 |
 | RC correlation | global-route wire delay within 10% median error of extraction | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more); top 29.9% over 55,676 nets (18.8%) | bank-route-4, top-route-3 (a0b3cdf, make check-rc-top) |
-| stage margins | drop to sign-off within each stage's margin | margins 0, 10 and 0 ps; partition -29.5, -26.1 and -37.6 ps; top +29.3, +42.9 and +33.3 ps to the timing before the ECO, +45.1, +58.7 and +49.1 ps after the second ECO, over every margin | bank-signoff-5, top-timing-4, `runs/stage_margins.rst` |
-| cells (plan) | about 26,000 a partition and 16,000 at the top | 26,399 and 48,781 after synthesis | bank-signoff-5, top-signoff-3 |
+| stage margins | drop to sign-off within each stage's margin | margins 0, 10 and 0 ps; partition -29.5, -26.1 and -37.6 ps; top +43.4, +57.0 and +47.4 ps, over every margin | bank-signoff-5, top-signoff-5 (make check-margins), `runs/stage_margins.rst` |
+| cells (plan) | about 26,000 a partition and 16,000 at the top | 26,399 and 48,781 after synthesis | bank-signoff-5, top-signoff-5 |
 
-`runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run at each level are in `runs/signoff.csv` (bank-signoff-5 and top-signoff-3).
+`runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run at each level are in `runs/signoff.csv` (bank-signoff-5 and top-signoff-5).
 
 ## Open items
 
-- The top is not signed off. Its second ECO closes what the sign-off extraction shows and then spoils the nets that it touches, since its session times new and changed nets without parasitics: sign-off reads -47.4 ps through one of the ECO's own slew repeaters, a BUFx2 driving 27 fF (`runs/top_eco.rst`). The ECO needs parasitics for those nets, or a second pass on the extraction of its own result, before the top's full sign-off is run again. Hold misses by 5.7 ps on one scan input, and 12 pins are over the slew limit, the worst at two output port buffers.
-- The top's clock misses two of sign-off's clock targets on the first ECO's database (top-signoff-3). The sign-off command's clock checks were not run on the second ECO's database, which leaves these branches as they were. One leaf net of 41 registers (under `clock_spine_1_1_0`) reaches 63.9 ps of slew at TT, over 60 ps, since the tree builder's clusters hold up to 40 sinks over 80 um. The south edge branch of `clock_spine_1_0_1`, which serves two snoop output registers, still reaches them 50.9 ps after the port registers' mean at FF (limit 50 ps), after the ECO took one of its two buffer levels away.
-- The ECO takes out the decap cells with the fillers (`remove_fillers`), so both levels' final databases have none (124,416 at the top and 23,800 in the partition before the ECO). A trial that kept them stopped in detailed placement, since the locked decaps leave no site for the ECO's new cells.
-- The partition's signed-off database has one don't-use cell (a NOR2xp67 from its ECO's setup repair, before the ECO set the list). A rebuild of the partition from this commit gives a database without it.
+- The top is not signed off. Its setup misses by 45.7 ps on 10 endpoints, from a decision buffer's `empty` flag through its fanout tree to snoop output registers. The ECO takes up again the nets beside every cell that it changes, so that the router can reach their pins, and its session times those nets by the extraction from before the reroute, which only the next extraction corrects. A second ECO pass on the extraction of the final database ended in its setup repair with GRT-0703 in each of four attempts (`runs/top_eco.rst`). One pin (`g_snoop[3].u_snoop/wire16845/A`) is at 336 ps of slew, 16 ps over the limit.
+- The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read 43 to 57 ps better than its last sign-off, over the margins of 0, 10 and 0 ps, and the top's own margins are not yet derived (`runs/stage_margins.rst`). `make check-margins` fails at the top.
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
-- The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read better than extraction by 29 to 43 ps before the ECO and 45 to 59 ps after the second ECO, over the margins of 0, 10 and 0 ps, and the top's own margins are not yet derived (`runs/stage_margins.rst`). `make check-margins` fails at the top.
-- Flat timing of the whole block (`make check-flat-top`) on the second ECO's database reads setup -55.1 ps and hold +11.8 ps in the functional mode at the slow corner, in line with the top's own -47.4 ps. Its other five sessions (the fast and typical corners, and shift mode) were not finished.
+- Flat timing of the whole block (`make check-flat-top`) on the final database reads setup -50.5 ps (TNS -215.6 ps) and hold +11.7 ps in the functional mode at the slow corner, in line with the top's own -45.7 ps, so the check fails. The other sessions read setup +196.4, +139.1, +578.4 and +737.1 ps and hold +4.6, +7.4, +11.7 and +4.6 ps (func fast and typical, shift slow and fast); the shift typical session was still running when this was written.
+- The partition's signed-off database comes from its ECO before the ECO set the don't-use list and estimated the nets that it changes, and it has no decaps (23,800 before its ECO) and one don't-use cell (a NOR2xp67). A rebuild of the partition from this commit runs the current ECO, which was not run on the partition, so its database would differ from the signed-off one.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
 
@@ -69,7 +67,7 @@ The project needs these tools, all on the machine's image: the `signoff` command
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 | `make bank-place`, `make bank-finish`, `make bank-eco` | the partition through placement, to GDS, and the ECO on sign-off's extraction |
 | `make bank-abstract` | the partition's LEF and timing views for the top, one session a corner, from the database after the ECO, which every stage of the top reads |
-| `make top-place`, `make top-grt`, `make top-finish`, `make top-eco` | the top through placement, through global route, to GDS (detailed route on 12 threads, the other stages on 6), and the ECO on sign-off's extraction |
+| `make top-place`, `make top-grt`, `make top-finish`, `make top-eco` | the top through placement, through global route, to GDS (detailed route on 12 threads, the other stages on 6), and the ECO on sign-off's extraction (10 threads) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints), each read back by `make handoff-check` in the tool that takes it |
 | `make own-checks` | the project's own target checks |
 | `make check-margins` | each stage's setup WNS at both levels against the sign-off WNS of the same run, failing where a drop exceeds the stage's margin in `flow/common/stage_margins.mk` |
