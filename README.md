@@ -50,7 +50,7 @@ The top of the third pass was built from synthesis against the signed-off partit
 - The top is not signed off. Its setup misses by 45.7 ps on 10 endpoints, from a decision buffer's `empty` flag through its fanout tree to snoop output registers. The ECO takes up again the nets beside every cell that it changes, so that the router can reach their pins, and its session times those nets by the extraction from before the reroute, which only the next extraction corrects. A second ECO pass on the extraction of the final database ended in its setup repair with GRT-0703 in each of four attempts (`runs/top_eco.rst`). One pin (`g_snoop[3].u_snoop/wire16845/A`) is at 336 ps of slew, 16 ps over the limit.
 - The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read 43 to 57 ps better than its last sign-off, over the margins of 0, 10 and 0 ps, and the top's own margins are not yet derived (`runs/stage_margins.rst`). `make check-margins` fails at the top.
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
-- Flat timing of the whole block (`make check-flat-top`) on the final database reads setup -50.5 ps (TNS -215.6 ps) and hold +11.7 ps in the functional mode at the slow corner, in line with the top's own -45.7 ps, so the check fails. The other sessions read setup +196.4, +139.1, +578.4 and +737.1 ps and hold +4.6, +7.4, +11.7 and +4.6 ps (func fast and typical, shift slow and fast); the shift typical session was still running when this was written.
+- Flat timing of the whole block (`make check-flat-top`) on the final database reads setup -50.5 ps (TNS -215.6 ps) and hold +11.7 ps in the functional mode at the slow corner, in line with the top's own -45.7 ps, so the check fails. The other five sessions pass: setup +196.4, +139.1, +578.4, +737.1 and +681.0 ps and hold +4.6, +7.4, +11.7, +4.6 and +7.4 ps (func fast and typical, shift slow, fast and typical).
 - The partition's signed-off database comes from its ECO before the ECO set the don't-use list and estimated the nets that it changes, and it has no decaps (23,800 before its ECO) and one don't-use cell (a NOR2xp67). A rebuild of the partition from this commit runs the current ECO, which was not run on the partition, so its database would differ from the signed-off one.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
