@@ -1,6 +1,7 @@
 TOP_WORK = $(CURDIR)/build/sf_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sf_top/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sf_top/eco
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/sf_top/resize
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sf_top/base
 TOP_THREADS ?= 6
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
@@ -12,7 +13,7 @@ TOP_PLACE_ABSTRACT ?= final
 TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/$(TOP_PLACE_ABSTRACT)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-grt top-route top-finish top-base-timing top-eco top-image top-signoff handoff handoff-check handoff-check-fault
+  top-cts top-grt top-route top-finish top-base-timing top-eco top-eco-timing top-resize top-image top-signoff handoff handoff-check handoff-check-fault
 
 top-synth: bank-abstract-$(TOP_PLACE_ABSTRACT)
 	$(TOP_PLACE_ORFS) synth
@@ -76,14 +77,37 @@ top-eco: top-base-timing
 	$(TOP_ECO_ORFS) do-finish
 	$(TOP_ECO_ORFS) do-gds
 
-top-image: top-eco
-	QT_QPA_PLATFORM=offscreen $(TOP_ECO_ORFS) run \
+# The resizing ECO repairs setup and slew again from sign-off's extraction of the ECO's database,
+# written as the variant resize. Its first session plans new sizes and repeaters with no route kept up
+# to date, and its second makes them on the database and routes them. The ECO's own session had read
+# +10 ps where sign-off read -45.7 ps (top-signoff-5), and a second ECO that repaired on the
+# incremental route ended in GRT-0703 four times.
+TOP_RESIZE_SPEF = build/signoff/sf_top.eco_timing/parasitics
+TOP_RESIZE_THREADS ?= 8
+TOP_RESIZE_ORFS = $(TOP_ORFS) FLOW_VARIANT=resize ECO_BASE=eco ECO_SPEF_DIR=$(abspath $(TOP_RESIZE_SPEF))
+
+top-eco-timing: top-eco
+	-signoff run signoff/sf_top.toml -D variant=eco --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.eco_timing
+	test -s $(TOP_RESIZE_SPEF)/SS.spef
+
+top-resize: top-eco-timing
+	mkdir -p $(TOP_FINAL_RESULTS)
+	$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/resize_plan.tcl RUN_LOG_NAME_STEM=5_resize_plan \
+	  ECO_SETUP_MARGIN=15 ECO_SETUP_ITERATIONS=200
+	$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20
+	$(TOP_RESIZE_ORFS) do-finish
+	$(TOP_RESIZE_ORFS) do-gds
+
+top-image: top-resize
+	QT_QPA_PLATFORM=offscreen $(TOP_RESIZE_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/sf_top/final_picture.tcl \
 		RUN_LOG_NAME_STEM=6_picture \
 		OPENROAD_CMD="openroad -gui -exit -no_init -threads 4"
 	test -s $(TOP_WORK)/final.png
 
-top-signoff: top-eco
+top-signoff: top-resize
 	signoff run signoff/sf_top.toml -j $(TOP_THREADS) --out build/signoff/sf_top.full
 
 top-early: top-place
@@ -94,9 +118,9 @@ top-clean:
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints
 HANDOFF ?= build/handoff
-TOP_VIEW_RUN = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
+TOP_VIEW_RUN = $(TOP_RESIZE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
 
-handoff: top-eco bank-abstract
+handoff: top-resize bank-abstract
 	mkdir -p $(HANDOFF)/sf_bank $(HANDOFF)/sf_top
 	cp build/sf_bank/results/asap7/sf_bank/eco/6_final.gds build/sf_bank/results/asap7/sf_bank/eco/6_final.v \
 	  build/sf_bank/results/asap7/sf_bank/eco/6_final.spef build/sf_bank/abstract/final/sf_bank.lef \
@@ -105,14 +129,14 @@ handoff: top-eco bank-abstract
 	for corner in slow fast typical; do \
 	  $(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=view_$$corner CORNERS=$$corner || exit 1; \
 	done
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef constraints/sf_top.*.sdc $(HANDOFF)/sf_top/
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef constraints/sf_top.*.sdc $(HANDOFF)/sf_top/
 	$(MAKE) handoff-check
 
 # read-back of the views in the tools that take them, with the kit's files as the partition's flow lists them
 HANDOFF_CHECK_WORK ?= build/handoff_check
 HANDOFF_CHECK_THREADS ?= 2
 HANDOFF_BANK_DATABASE ?= build/sf_bank/results/asap7/sf_bank/eco/6_final.odb
-HANDOFF_TOP_DATABASE ?= $(TOP_ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_DATABASE ?= $(TOP_FINAL_RESULTS)/6_final.odb
 bank_flow_setting = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sf_bank/config.mk \
   WORK_HOME=build/sf_bank print-$(1) | sed -n 's/^$(1): //p')
 HANDOFF_RAM_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_64x64.lef)

@@ -4,10 +4,11 @@ design = "designs/sf_top.json"
 patience = 3
 
 # the routed partition's abstract, or the placed one's for the early check of the placed top
-# The final database is the ECO's, and the base variant's only for the sign-off timing that feeds it.
+# The final database is the resizing ECO's. The base and eco variants are read only for the sign-off
+# timing that feeds the next ECO.
 [vars]
 abstract = "final"
-variant = "eco"
+variant = "resize"
 
 [files]
 synth = "build/sf_top/results/asap7/sf_top/base/1_synth.v"
