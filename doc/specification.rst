@@ -631,10 +631,9 @@ Against the sign-off timing of the routed top before its ECO (top-timing-3,
 global route (top-grt-5) are +29.3, +42.9 and +33.3 ps, over every margin.
 The worst paths end at snoop output registers on the edge clock branches
 and start at the decision buffers' widest fanouts, whose wires the estimates
-read short. The top's ECO on sign-off's own extraction has not closed that
-gap: its last full sign-off (top-signoff-5) reads -45.7 ps, through nets
-that the ECO rerouted beside its changes, so the drops are +43.4, +57.0 and
-+47.4 ps. No margin has been derived for the top from its own data yet.
+read short. The top's ECOs on sign-off's own extraction have not closed that
+gap: its last full sign-off (top-signoff-6, after the resizing ECO) reads
+-42.0 ps, so the drops are +39.7, +53.3 and +43.7 ps. No margin has been derived for the top from its own data yet.
 Margins that cover these drops with the partition's guard would be about 50,
 65 and 55 ps, and the top's setup repair at each stage would have to reach
 that far.

@@ -73,3 +73,9 @@ top-signoff-4,d5958ba (top-eco-3's database; three split clock leaves open),sf_t
 top-eco-4,c017387 (ECO of top-route-3; clock edits after the incremental route starts; resistance-aware incremental route; hold to 5 ps),sf_top,eco,-31.6 (+10.1 in its own session),-135.5,-2.1 (+5.1 in its own session),,0,,top_eco.rst
 top-signoff-5,c017387 (top-eco-4's database),sf_top,signoff,-45.7,-156.0,+4.6,0,0,8353.7,top_eco.rst
 top-eco-5,e443811 (second ECO pass on top-signoff-5's extraction; four attempts),sf_top,eco (second pass),-45.7 (session; stopped by GRT-0703 in setup repair),-156.0,+4.6,,,,top_eco.rst
+top-timing-5,b2b9de4 (make top-eco-timing: signoff --only timing on top-eco-4),sf_top,signoff (timing only),-45.7,-156.0,+4.6,,,,top_resize.rst
+top-resize-1,b2b9de4 (resizing ECO of top-eco-4: 212 cells resized and 33 buffers added by a plan on top-timing-5's extraction),sf_top,eco (resize),-14.1 (+15.6 in its plan),-77.1,+4.6,,0,,top_resize.rst
+top-timing-6,b2b9de4 (signoff --only timing on top-resize-1),sf_top,signoff (timing only),-42.0,-327.3,+4.5,,,,top_resize.rst
+top-resize-2,uncommitted (plan only: repair rounds ended on the extraction),sf_top,eco plan,-4.0 (best of four rounds),,+4.6,,,,top_resize.rst
+top-resize-3,uncommitted (plan with repeaters on long wires; its second session stopped twice by DRT-1231),sf_top,eco plan,+15.3 (plan on the extraction),0.0,+4.6,,,,top_resize.rst
+top-resize-4,uncommitted (plan with repeaters on long wires and new sizes only; its second session stopped by DRT-1231),sf_top,eco plan,+15.1 (plan on the extraction),0.0,+4.6,,,,top_resize.rst

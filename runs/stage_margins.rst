@@ -87,25 +87,27 @@ top-route-3 (``runs/top_eco.rst``). Its second run read -47.4 ps in the
 sign-off command's timing checks (top-timing-4), through repeaters that its
 session had sized without their wires' parasitics. The fourth run, which
 estimates the nets that it changes, read -45.7 ps in its full sign-off
-(top-signoff-5), through nets that it had rerouted beside its changes.
+(top-signoff-5), through nets that it had rerouted beside its changes. The
+resizing ECO on that database (``runs/top_resize.rst``) read -42.0 ps in
+its full sign-off (top-signoff-6).
 
-===============================  ==========  ====================  =====================  ======
-stage                            WNS         drop to top-timing-4  drop to top-signoff-5  margin
-===============================  ==========  ====================  =====================  ======
-placement (top-place-14)         -2.3 ps     +45.1 ps              +43.4 ps               0 ps
-clock tree (top-cts-10)          +11.3 ps    +58.7 ps              +57.0 ps               10 ps
-global route (top-grt-5)         +1.7 ps     +49.1 ps              +47.4 ps               0 ps
-sign-off                                     -47.4 ps              -45.7 ps
-===============================  ==========  ====================  =====================  ======
+===============================  ==========  ====================  =====================  =====================  ======
+stage                            WNS         drop to top-timing-4  drop to top-signoff-5  drop to top-signoff-6  margin
+===============================  ==========  ====================  =====================  =====================  ======
+placement (top-place-14)         -2.3 ps     +45.1 ps              +43.4 ps               +39.7 ps               0 ps
+clock tree (top-cts-10)          +11.3 ps    +58.7 ps              +57.0 ps               +53.3 ps               10 ps
+global route (top-grt-5)         +1.7 ps     +49.1 ps              +47.4 ps               +43.7 ps               0 ps
+sign-off                                     -47.4 ps              -45.7 ps               -42.0 ps
+===============================  ==========  ====================  =====================  =====================  ======
 
 ``make check-margins`` reads the top's last full sign-off run
-(top-signoff-5) and fails at the top on all three stages.
+(top-signoff-6) and fails at the top on all three stages.
 
 .. code-block:: text
 
-   sf_top   place        -2.3     -45.7    43.4     0.0  FAIL
-   sf_top   cts          11.3     -45.7    57.0    10.0  FAIL
-   sf_top   route         1.7     -45.7    47.4     0.0  FAIL
+   sf_top   place        -2.3     -42.0    39.7     0.0  FAIL
+   sf_top   cts          11.3     -42.0    53.3    10.0  FAIL
+   sf_top   route         1.7     -42.0    43.7     0.0  FAIL
    STAGE MARGINS FAIL
 
 Not run

@@ -388,6 +388,9 @@ no pin swaps (``-skip_pin_swap``)                    GRT-0703 after iteration 80
 
 The error comes from the incremental global route that the repair keeps up
 to date, when a move changes a pin that the kept route no longer reaches.
-The first pass, on the routed top's own guides, never met it. The flow stays
-at one pass (``make top-eco`` as at c017387), and the fourth ECO's database
-is the top's final one.
+The first pass, on the routed top's own guides, never met it. The ECO stays
+at one pass (``make top-eco`` as at c017387).
+
+The resizing ECO (``make top-resize``) then repaired the fourth ECO's
+database again in two sessions with no route kept up to date, and its
+database is the top's final one (``runs/top_resize.rst``).

@@ -109,10 +109,42 @@ the new repeaters one site clear of their neighbours (top-resize-3 again,
 and top-resize-4) did not change it. The flow stays at the first plan, and
 its database is the top's final one.
 
+Sign-off and checks of the final database
+-----------------------------------------
+
+The full sign-off run of top-resize-1 (top-signoff-6, ``-j 8``, 92
+minutes) fails on slack. Its electrical check failed only on the pending
+row of the slew miss, which nothing failed under any more. The row was
+removed, and a run of the electrical check alone then passed.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 556 s
+
+=========================  ==================  ==================
+figure                     top-signoff-5       top-signoff-6
+=========================  ==================  ==================
+setup slack, func SS       -45.7 ps            -42.0 ps
+setup endpoints, TNS       10, -156.0 ps       33, -327.3 ps
+hold slack, FF             +4.6 ps             +4.5 ps
+slew misses, SS            1                   0
+IR drop, VDD and VSS       1.41%, 1.45%        1.41%, 1.45%
+flat setup, func SS        -50.5 ps            -50.7 ps
+flat TNS, func SS          -215.6 ps           -729.0 ps
+SLVT share                 24.60%              24.91%
+=========================  ==================  ==================
+
+DRC, equivalence, LVS, routing, clocks, IR drop, gate-level runs, mutants and
+the hand-off read-back (``HANDOFF CHECK PASS``) pass on the new database,
+and the scan shift simulation flushes all 9 chains. Hold buffers stay at
+1.48% of cell area. Through the hierarchy (``make check-clock-top``) the
+clock reads 563.1 ps of insertion and 82.7 ps of skew at the slow corner,
+since the resizing ECO reroutes no clock net.
+
 What went unchecked
 -------------------
 
 The plans' repeaters were never routed, so how far their estimated nets
-read from extraction is not known. The stage that splits long wires is not
-in the flow. The full sign-off of top-resize-1 is top-signoff-6
-(``runs/signoff.rst``).
+read from extraction is not known, and the stage that splits long wires is
+not in the flow. Whether another worker grid or another set of rerouted
+nets clears DRT-1231 was not tried.
