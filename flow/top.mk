@@ -83,7 +83,10 @@ top-eco: top-base-timing
 # +10 ps where sign-off read -45.7 ps (top-signoff-5), and a second ECO that repaired on the
 # incremental route ended in GRT-0703 four times.
 TOP_RESIZE_SPEF = build/signoff/sf_top.eco_timing/parasitics
-TOP_RESIZE_THREADS ?= 8
+TOP_RESIZE_THREADS ?= 6
+# Pins at which the route of these edits stopped with DRT-1231. The route runs again, up to three times,
+# when it adds one.
+TOP_RESIZE_PINS = $(TOP_FINAL_RESULTS)/access_pins.txt
 TOP_RESIZE_ORFS = $(TOP_ORFS) FLOW_VARIANT=resize ECO_BASE=eco ECO_SPEF_DIR=$(abspath $(TOP_RESIZE_SPEF))
 
 top-eco-timing: top-eco
@@ -94,9 +97,16 @@ top-resize: top-eco-timing
 	mkdir -p $(TOP_FINAL_RESULTS)
 	$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/resize_plan.tcl RUN_LOG_NAME_STEM=5_resize_plan \
-	  ECO_SETUP_MARGIN=15 ECO_SETUP_ITERATIONS=200
-	$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20
+	  ECO_SETUP_MARGIN=15 ECO_SETUP_ITERATIONS=200 ECO_SETUP_ROUNDS=4 \
+	  ECO_WIRE_DELAY=40 ECO_REPEATER=BUFx6f_ASAP7_75t_SL ECO_REPEATER_MOVE=5 ECO_ESTIMATE_TOLERANCE=1
+	cp flow/sf_top/resize_access_pins.txt $(TOP_RESIZE_PINS)
+	for attempt in 1 2 3; do \
+	  $(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20 \
+	    ECO_ACCESS_PINS=$(TOP_RESIZE_PINS) && break; \
+	  test $$attempt -lt 3 || exit 1; \
+	  test $$(wc -l < $(TOP_RESIZE_PINS)) -ge $$(( $$(wc -l < flow/sf_top/resize_access_pins.txt) + attempt )) || exit 1; \
+	done
 	$(TOP_RESIZE_ORFS) do-finish
 	$(TOP_RESIZE_ORFS) do-gds
 
