@@ -632,11 +632,11 @@ global route (top-grt-5) are +29.3, +42.9 and +33.3 ps, over every margin.
 The worst paths end at snoop output registers on the edge clock branches
 and start at the decision buffers' widest fanouts, whose wires the estimates
 read short. The top's ECOs on sign-off's own extraction have not closed that
-gap: its last full sign-off (top-signoff-6, after the resizing ECO) reads
--42.0 ps, so the drops are +39.7, +53.3 and +43.7 ps. No margin has been derived for the top from its own data yet.
-Margins that cover these drops with the partition's guard would be about 50,
-65 and 55 ps, and the top's setup repair at each stage would have to reach
-that far.
+gap: its last full sign-off (top-signoff-7, after the resizing ECO) reads
+-13.6 ps, so the drops are +11.3, +24.9 and +15.3 ps. No margin has been
+derived for the top from its own data yet. Margins that cover these drops
+with the partition's guard would be about 20, 35 and 25 ps, and the top's
+setup repair at each stage would have to reach that far.
 
 The margins stand in ``flow/common/stage_margins.mk``, which both flows read.
 ``make check-margins`` reads each stage's WNS and the sign-off WNS of the

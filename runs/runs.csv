@@ -79,3 +79,7 @@ top-timing-6,b2b9de4 (signoff --only timing on top-resize-1),sf_top,signoff (tim
 top-resize-2,uncommitted (plan only: repair rounds ended on the extraction),sf_top,eco plan,-4.0 (best of four rounds),,+4.6,,,,top_resize.rst
 top-resize-3,uncommitted (plan with repeaters on long wires; its second session stopped twice by DRT-1231),sf_top,eco plan,+15.3 (plan on the extraction),0.0,+4.6,,,,top_resize.rst
 top-resize-4,uncommitted (plan with repeaters on long wires and new sizes only; its second session stopped by DRT-1231),sf_top,eco plan,+15.1 (plan on the extraction),0.0,+4.6,,,,top_resize.rst
+top-resize-5,uncommitted (plan with repeaters only where a row is and legalised in the plan; second session not routed),sf_top,eco plan,-15.0 (second session; -3.7 in its plan),-34.1,+4.6,,,,top_resize.rst
+top-resize-6,2e1f5aa (plan whose nets moved within 1 um keep their extraction: 133 cells resized and 8 repeaters; route restarted once on DRT-1231),sf_top,eco (resize),-4.8 (-5.1 in its plan),-4.8,+4.6,,0,,top_resize.rst
+top-resize-7,uncommitted (top-resize-6 with a size sweep on the extraction after each round; plan only),sf_top,eco plan,-9.2 (best of three rounds),,+4.6,,,,top_resize.rst
+top-signoff-7,2e1f5aa (top-resize-6's database; one slew pin over),sf_top,signoff,-13.6,-13.6,+3.9,0,0,8356.7,top_resize.rst

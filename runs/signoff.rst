@@ -216,30 +216,31 @@ Top, third pass
 
 The top's full runs of the third pass are recorded with its ECOs in
 ``runs/top_eco.rst`` and ``runs/top_resize.rst``. top-signoff-5 at c017387
-on the fourth ECO's database took 66 minutes with ``-j 10``. The last,
-top-signoff-6 at b2b9de4 on the resizing ECO's database, took 92 minutes
-with ``-j 8`` and wrote the top's figures to ``runs/signoff.csv`` with
-``--record``. It failed on slack and on the pending row of the slew miss,
-which nothing failed under any more and which was then removed.
+on the fourth ECO's database took 66 minutes with ``-j 10``, and
+top-signoff-6 at b2b9de4 on the first resizing ECO's database 92 minutes
+with ``-j 8``. The last, top-signoff-7 at 2e1f5aa on the database of the
+current resizing ECO (top-resize-6), took 90 minutes with ``-j 8`` and
+wrote the top's figures to ``runs/signoff.csv`` with ``--record``. It
+fails on one setup endpoint and on one slew pin.
 
 .. code-block:: text
 
-   FAIL  electrical   13 of 14 items passed, 768 s
-           fail pending/*: nothing fails under the pending row sf_top:electrical: remove the row
-   OPEN  slack        32 of 33 items passed, 775 s
-           fail setup/func/SS: -0.042003 ns (at least 0), u_bank0/dec_valid to g_snoop[1].u_snoop/snoop_data[11]$_DFF_P_/D; 33 of 17442 endpoints miss, by 0.3273 ns in all
-   PASS  drc          3 of 3 items passed, 5498 s
+   FAIL  electrical   11 of 13 items passed, 600 s
+           fail slew/func/SS: 1 pins over; worst g_snoop[3].u_snoop/wire16845/A 0.3368 ns (at most 0.32)
+   OPEN  slack        32 of 33 items passed, 602 s
+           fail setup/func/SS: -0.013623 ns (at least 0), u_bank0/dec_valid to g_snoop[3].u_snoop/snoop_data[32]$_DFF_P_/D; 1 of 17442 endpoints miss, by 0.01362 ns in all
+   PASS  drc          3 of 3 items passed
    SIGNOFF FAIL sf_top (not signed off): 27 passed; failed: electrical; open: slack
 
-=====================  ==============  ==============  ==============  ==============
-figure                 top-signoff-3   top-signoff-4   top-signoff-5   top-signoff-6
-=====================  ==============  ==============  ==============  ==============
-setup slack, SS        -277.9 ps       -56.7 ps        -45.7 ps        -42.0 ps
-hold slack, FF         -6.9 ps         -2.8 ps         +4.6 ps         +4.5 ps
-slew misses, SS        119             12              1               0
-open nets              0               3               0               0
-clock slew, TT         63.9 ps         47.2 ps         47.4 ps         47.4 ps
-port skew, FF          50.9 ps         43.4 ps         43.3 ps         43.0 ps
-IR drop, VDD and VSS   1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%
-DRC                    pass            pass            pass            pass
-=====================  ==============  ==============  ==============  ==============
+=====================  ==============  ==============  ==============  ==============  ==============
+figure                 top-signoff-3   top-signoff-4   top-signoff-5   top-signoff-6   top-signoff-7
+=====================  ==============  ==============  ==============  ==============  ==============
+setup slack, SS        -277.9 ps       -56.7 ps        -45.7 ps        -42.0 ps        -13.6 ps
+hold slack, FF         -6.9 ps         -2.8 ps         +4.6 ps         +4.5 ps         +3.9 ps
+slew misses, SS        119             12              1               0               1
+open nets              0               3               0               0               0
+clock slew, TT         63.9 ps         47.2 ps         47.4 ps         47.4 ps         47.4 ps
+port skew, FF          50.9 ps         43.4 ps         43.3 ps         43.0 ps         43.6 ps
+IR drop, VDD and VSS   1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%
+DRC                    pass            pass            pass            pass            pass
+=====================  ==============  ==============  ==============  ==============  ==============

@@ -13,29 +13,31 @@ same -45.7 ps and 336.3 ps of slew as top-signoff-5.
 Method
 ------
 
-``flow/common/resize_plan.tcl`` loads the ECO database with its extraction
-and sees the design as unrouted, so that the repair's moves get the
-placement estimate with the fitted layer RC and no incremental route is
-involved. The repair runs without pin swaps, clones and buffer removal, so
-that each edit is a new size or a new buffer. A pin that extraction still
-reads over the slew limit then gets a copy of its driver halfway along its
-wire. The session writes each edit as a line of a plan, with a new buffer's
-input net and the pins that it takes over, and the netlist that the edits
-make.
+``flow/common/resize_plan.tcl`` loads the ECO database with its extraction,
+takes out the fillers as the second session will, and sees the design as
+unrouted, so that the repair's moves get the placement estimate with the
+fitted layer RC and no incremental route is involved. Each edit must be one
+that the second session can make again, a new size or a new buffer, so
+pin swaps, clones and buffer removal are left out. The plan first repairs
+pins over the slew and capacitance limits, puts a copy of the driver on a
+pin that extraction still reads over the slew limit, and puts a repeater
+halfway along each wire of more than 40 ps on a path within 15 ps of
+missing, where a row is there. It legalises these cells and then repairs
+setup by new sizes only, in four rounds. Each round ends by legalising the
+resized cells and reading the extraction again, with the placement
+estimate only on the nets whose pins changed or moved more than a micron,
+and the round that reads best on the extraction is the plan. The session
+writes each edit as a line of the plan, with a new buffer's site, input
+net and the pins that it takes over, and the netlist that the edits make.
 
 ``flow/common/resize.tcl`` loads the same database, starts the incremental
 global route, makes the plan's edits on the database in the plan's order,
 and checks that the netlist is then exactly the plan's (FLW-0977
 otherwise). It times the result again and then legalizes, reroutes and
-writes the database as the ECO does. Both sessions run on 8 threads.
+writes the database as the ECO does. Both sessions run on 6 threads.
 
-The slew miss was a scan link, 113 um long with 4.3 kOhm on the thin
-layers. The placement estimate reads that wire well under the limit, so the
-flow's own slew repair never touched it, and the repeater is placed from
-the extraction's figure instead.
-
-Result (top-resize-1)
----------------------
+First plan (top-resize-1)
+-------------------------
 
 The plan read +15.6 ps after 215 iterations. It resized 212 cells and added
 33 buffers, 10 by the slew and capacitance repair, 22 by the setup repair
@@ -94,57 +96,153 @@ as a 2-pin snoop net with 143 ps from driver to load. With 17 such wires
 split halfway, the plans read +15.3 ps and +15.1 ps on the extraction, and
 hold stayed at +4.6 ps.
 
-Each of their second sessions stopped in the router's first iteration:
+Each of their second sessions stopped in the router's first iteration,
+at a pin of an unchanged flop whose scan-enable net kept its wire.
+Keeping the new repeaters one site clear of their neighbours (top-resize-3
+again, and top-resize-4) did not change it.
+
+Plans on legal sites and the extraction
+---------------------------------------
+
+The plans of this section were all routed or read on the same ECO
+database and its extraction (top-timing-5).
+
+Eight of the seventeen repeaters of top-resize-3 and top-resize-4 moved 26
+to 52 um in legalisation, since halfway along a snoop wire that crosses a
+partition there is no row. The plan had timed them at their halfway
+points. A repeater now goes halfway between the driver and its loads or at
+the nearest point on that line, between 30% and 70% of the way, that lies
+in a row. Where there is none the wire keeps no repeater, and a repeater
+that legalisation still moves more than 5 um is taken out again. The plan
+legalises its new and resized cells at the end of each round, as the
+second session will, so that the sites it times are the sites that are
+routed.
+
+That plan (top-resize-5) read -3.7 ps on the extraction, and its second
+session read -15.0 ps on the same edits before legalising them. The
+resized cells that legalisation had moved by under 0.8 um had their nets on
+the placement estimate in the plan and on their extraction in the second
+session, and the estimate read those nets 11 ps better. A net whose pins
+are the same and moved by a micron or less now keeps its extraction in the
+plan (``ECO_ESTIMATE_TOLERANCE``). The plan of top-resize-6 then reads the
+same figure as its second session.
+
+============  ====================================================  ==================================  ==============
+plan          change                                                rounds on the extraction            second session
+============  ====================================================  ==================================  ==============
+top-resize-5  repeaters only where a row is, legalised in the plan  -16.9 before, then -3.7 each round  -15.0 ps
+top-resize-6  as top-resize-5, moves within 1 um keep extraction    -15.0, -16.5, -5.1, -5.1 ps         -4.8 ps
+top-resize-7  as top-resize-6, and a cell-by-cell size sweep on     -9.2, -15.7, -15.7 ps               not run
+              the extraction after each round
+============  ====================================================  ==================================  ==============
+
+The sweep of top-resize-7 tried each larger size of every cell on the
+paths that still missed, on the extraction, and kept one that raised the
+slack at the cell's output and at its inputs' drivers. It resized 10 of 30
+cells in its first round and 1 of 18 in its second, and its rounds read
+worse than top-resize-6, so it is not in the flow. It took "larger" as
+"no smaller in area", which in this kit leaves out the one edit that the
+last path needs. The parity XNOR at the far end of a 43 fF snoop wire
+(``g_snoop[3].u_snoop/_0990_``) gains 23 ps on its path at twice its drive
+on the extraction, and XNOR2x2 is 0.594 um wide against XNOR2x1's 0.648 um.
+The repair leaves that cell at its smallest size in every plan.
+
+Routing past DRT-1231
+---------------------
+
+Every plan with wire repeaters stopped in routing at the same pin:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin g_decision\[1\].u_buffer/g_slot\[1\].fields_held\[66\]$_DFF_P_/SE does not have access point
 
-The flop is unchanged, with no changed cell within 3 um, and its scan-enable
-net kept its wire. Pin access had found access points for every pin
-(``#stdCellPinNoAp = 0``). The router raises the error when a worker takes
-a net whose pin has no access point inside the worker's route box, so it
-depends on which nets share a worker with the kept scan-enable net. Keeping
-the new repeaters one site clear of their neighbours (top-resize-3 again,
-and top-resize-4) did not change it. The flow stays at the first plan, and
-its database is the top's final one.
+``pin_access`` on the database just before routing gives that pin its
+preferred access point on M1, the same as on the final database. With the
+nets of every cell within 3 um of the flop taken up before the route, the
+router passed it. Taking them up after the failed route and routing again
+in the same session did not work: that route stayed at 3,295 violations
+through ten iterations. The second session now reads a list of such pins
+and takes up the nets around each before the route, and a route that stops
+with DRT-1231 adds its pin to the list. ``make top-resize`` starts from the
+list in ``flow/sf_top/resize_access_pins.txt`` and runs the session again,
+up to three times, while it adds a pin. The second pin came in the third
+router iteration of top-resize-6:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_port\[1\].u_fifo/slot_fields\[7\]$_DFFE_PP_/SE does not have access point
+
+Result (top-resize-6)
+---------------------
+
+The plan of top-resize-6 resized 133 cells and added 8 repeaters on long
+wires, 9 of the 17 wires having no row near halfway. Its second session
+routed them with the two pins cleared and reached no violation after 8
+iterations, and the full sign-off run of its database (top-signoff-7)
+reads -13.6 ps on one endpoint, the parity path above.
+
+.. code-block:: text
+
+   [INFO FLW-0981] round 4 ends at -5.1 ps on the extraction          (plan)
+   worst slack max -4.8                                                (second session)
+   [INFO FLW-0962] 142 cells changed, 2626 nets beside them taken again
+   [INFO FLW-0965] 292 nets within 3 um of g_decision\[1\].u_buffer/g_slot\[1\].fields_held\[66\]$_DFF_P_ taken again
+   [INFO FLW-0965] 302 nets within 3 um of g_port\[1\].u_fifo/slot_fields\[7\]$_DFFE_PP_ taken again
+   [INFO DRT-0199]   Number of violations = 0.
+   -0.013623  g_snoop[3].u_snoop/snoop_data[32]$_DFF_P_/D from u_bank0/dec_valid   (top-signoff-7, func SS)
+
+The second worst endpoint reads +5.5 ps. Against the plan, sign-off reads
+the one path 8.5 ps later, on the repeater ahead of it
+(``wire_repeater_4``, 72.5 ps against 62.5 ps on the estimate).
+
+The committed plan script was run again on 6 threads and wrote the same
+plan and netlist, byte for byte.
 
 Sign-off and checks of the final database
 -----------------------------------------
 
-The full sign-off run of top-resize-1 (top-signoff-6, ``-j 8``, 92
-minutes) fails on slack. Its electrical check failed only on the pending
-row of the slew miss, which nothing failed under any more. The row was
-removed, and a run of the electrical check alone then passed.
+The full sign-off run of top-resize-6 (top-signoff-7 at 2e1f5aa, ``-j 8``,
+90 minutes) fails on the one setup endpoint above and on one slew pin. The
+slew pin is the scan link that top-resize-1's repeater had fixed. Its wire
+crosses a partition, the plan found no row near halfway along it, and it
+kept no repeater.
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 556 s
+   FAIL  electrical   11 of 13 items passed, 600 s
+           fail slew/func/SS: 1 pins over; worst g_snoop[3].u_snoop/wire16845/A 0.3368 ns (at most 0.32)
+   OPEN  slack        32 of 33 items passed, 602 s
+           fail setup/func/SS: -0.013623 ns (at least 0), u_bank0/dec_valid to g_snoop[3].u_snoop/snoop_data[32]$_DFF_P_/D; 1 of 17442 endpoints miss, by 0.01362 ns in all
+   SIGNOFF FAIL sf_top (not signed off): 27 passed; failed: electrical; open: slack
 
-=========================  ==================  ==================
-figure                     top-signoff-5       top-signoff-6
-=========================  ==================  ==================
-setup slack, func SS       -45.7 ps            -42.0 ps
-setup endpoints, TNS       10, -156.0 ps       33, -327.3 ps
-hold slack, FF             +4.6 ps             +4.5 ps
-slew misses, SS            1                   0
-IR drop, VDD and VSS       1.41%, 1.45%        1.41%, 1.45%
-flat setup, func SS        -50.5 ps            -50.7 ps
-flat TNS, func SS          -215.6 ps           -729.0 ps
-SLVT share                 24.60%              24.91%
-=========================  ==================  ==================
+=========================  ==================  ==================  ==================
+figure                     top-signoff-5       top-signoff-6       top-signoff-7
+=========================  ==================  ==================  ==================
+setup slack, func SS       -45.7 ps            -42.0 ps            -13.6 ps
+setup endpoints, TNS       10, -156.0 ps       33, -327.3 ps       1, -13.6 ps
+hold slack, FF             +4.6 ps             +4.5 ps             +3.9 ps
+slew misses, SS            1                   0                   1
+IR drop, VDD and VSS       1.41%, 1.45%        1.41%, 1.45%        1.41%, 1.45%
+flat setup, func SS        -50.5 ps            -50.7 ps            -21.5 ps
+flat TNS, func SS          -215.6 ps           -729.0 ps           -21.5 ps
+SLVT share                 24.60%              24.91%              24.80%
+=========================  ==================  ==================  ==================
 
-DRC, equivalence, LVS, routing, clocks, IR drop, gate-level runs, mutants and
-the hand-off read-back (``HANDOFF CHECK PASS``) pass on the new database,
-and the scan shift simulation flushes all 9 chains. Hold buffers stay at
-1.48% of cell area. Through the hierarchy (``make check-clock-top``) the
-clock reads 563.1 ps of insertion and 82.7 ps of skew at the slow corner,
-since the resizing ECO reroutes no clock net.
+DRC, equivalence, LVS, routing, clocks, IR drop, gate-level runs and
+mutants pass on the new database, and so do the hand-off read-back
+(``HANDOFF CHECK PASS``) and the scan shift simulation of all 9 chains.
+Hold buffers stay at 1.48% of cell area. Flat timing (``make
+check-flat-top``) fails only in func at the slow corner, on the same path,
+and its other five sessions pass with hold of +3.9 ps or more.
+Through the hierarchy (``make check-clock-top``) the clock reads 563.2 ps
+of insertion and 83.6 ps of skew at the slow corner (HIERARCHY CLOCK PASS).
 
 What went unchecked
 -------------------
 
-The plans' repeaters were never routed, so how far their estimated nets
-read from extraction is not known, and the stage that splits long wires is
-not in the flow. Whether another worker grid or another set of rerouted
-nets clears DRT-1231 was not tried.
+The second pin of DRT-1231 came in a later router iteration, so a rebuild
+can meet another one, for which ``make top-resize`` runs the route again.
+Why the router loses those pins' access points was not found. A plan
+with the size sweep after the last round, which would take the XNOR to
+twice its drive, and a repeater for the scan link at a point nearer its
+driver than halfway were not run to sign-off in this pass.
