@@ -83,3 +83,5 @@ top-resize-5,uncommitted (plan with repeaters only where a row is and legalised 
 top-resize-6,2e1f5aa (plan whose nets moved within 1 um keep their extraction: 133 cells resized and 8 repeaters; route restarted once on DRT-1231),sf_top,eco (resize),-4.8 (-5.1 in its plan),-4.8,+4.6,,0,,top_resize.rst
 top-resize-7,uncommitted (top-resize-6 with a size sweep on the extraction after each round; plan only),sf_top,eco plan,-9.2 (best of three rounds),,+4.6,,,,top_resize.rst
 top-signoff-7,2e1f5aa (top-resize-6's database; one slew pin over),sf_top,signoff,-13.6,-13.6,+3.9,0,0,8356.7,top_resize.rst
+top-size-1,7c262ce with a sizing plan outside the flow (3 cells of the missing path resized on top-signoff-7's extraction; not in make),sf_top,eco (size),+5.5 (plan and second session),0.0,+3.9,,0,,top_resize.rst
+top-timing-7,7c262ce (signoff --only timing on top-size-1),sf_top,signoff (timing only),+5.6,0.0,+3.9,,,,top_resize.rst

@@ -237,12 +237,46 @@ and its other five sessions pass with hold of +3.9 ps or more.
 Through the hierarchy (``make check-clock-top``) the clock reads 563.2 ps
 of insertion and 83.6 ps of skew at the slow corner (HIERARCHY CLOCK PASS).
 
+A sizing pass on the final database
+-----------------------------------
+
+A pass that is not in the flow tried larger drives on top-resize-6's own
+extraction (top-signoff-7's), one cell at a time on the paths within 5 ps
+of missing, reading the drive from the cell's name, and kept a size where
+it raised the worst slack at the cell's output and at its inputs' drivers.
+It resized three cells of the missing path, the XNOR to XNOR2x2 among
+them, and read +5.5 ps before its route. The resizing ECO's second session
+routed the three to no violation (top-size-1), and the sign-off command's
+timing checks alone on that database (top-timing-7) meet setup and hold in
+every mode and corner. The slew pin stays.
+
+.. code-block:: text
+
+   [INFO FLW-0986] 18 cells on the missing paths tried, 3 resized on the extraction
+   worst slack max 5.5
+   FAIL  slack        33 of 34 items passed, 372 s
+           fail pending/*: nothing fails under the pending row sf_top:slack: remove the row
+   OPEN  electrical   11 of 13 items passed, 368 s
+           fail slew/func/SS: 1 pins over; worst g_snoop[3].u_snoop/wire16845/A 0.3372 ns (at most 0.32)
+
+=================  =============  =============
+figure             top-signoff-7  top-timing-7
+=================  =============  =============
+setup, func SS     -13.6 ps       +5.6 ps
+setup, func TT     +147.9 ps      +147.5 ps
+setup, func FF     +209.4 ps      +209.5 ps
+hold, FF           +3.9 ps        +3.9 ps
+slew misses, SS    1              1
+=================  =============  =============
+
+Its database has had no full sign-off run, so the flow keeps top-resize-6
+as the top's final database, and the pass is not in ``make top-resize``.
+
 What went unchecked
 -------------------
 
 The second pin of DRT-1231 came in a later router iteration, so a rebuild
 can meet another one, for which ``make top-resize`` runs the route again.
-Why the router loses those pins' access points was not found. A plan
-with the size sweep after the last round, which would take the XNOR to
-twice its drive, and a repeater for the scan link at a point nearer its
-driver than halfway were not run to sign-off in this pass.
+Why the router loses those pins' access points was not found. The sizing
+pass above has no full sign-off run, and a repeater for the scan link at a
+point nearer one end of its wire than halfway was not tried.

@@ -47,7 +47,7 @@ The top of the third pass was built from synthesis against the signed-off partit
 
 ## Open items
 
-- The top is not signed off. Its setup misses by 13.6 ps on one endpoint (top-signoff-7), `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, through a parity XNOR2x1 at the far end of a 43 fF snoop wire across a partition, and the next endpoint reads +5.5 ps. The resizing ECO's repair leaves that cell at its smallest size, and twice its drive gains 23 ps on the extraction. One pin is over the slew limit, `g_snoop[3].u_snoop/wire16845/A` at 336.8 ps against 320 ps, at the end of a 113 um scan link across a partition on which the plan found no row for a repeater (`runs/top_resize.rst`). The resizing ECO's route stopped twice with DRT-1231 at pins of unchanged scan flops, and now runs again with the nets around each such pin taken up first.
+- The top is not signed off. Its setup misses by 13.6 ps on one endpoint (top-signoff-7), `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, through a parity XNOR2x1 at the far end of a 43 fF snoop wire across a partition, and the next endpoint reads +5.5 ps. The resizing ECO's repair leaves that cell at its smallest size, and twice its drive gains 23 ps on the extraction. One pin is over the slew limit, `g_snoop[3].u_snoop/wire16845/A` at 336.8 ps against 320 ps, at the end of a 113 um scan link across a partition on which the plan found no row for a repeater (`runs/top_resize.rst`). The resizing ECO's route stopped twice with DRT-1231 at pins of unchanged scan flops, and now runs again with the nets around each such pin taken up first. A sizing pass outside the flow, which tries larger drives cell by cell on the final database's extraction, resized three cells of the missing path and met setup and hold in the sign-off command's timing checks alone (top-timing-7, +5.6 ps at SS), with the slew pin still over; its database has had no full sign-off run and is not the flow's.
 - The stage margins rest on one run at each level, so their spread is unknown. At the top the stages read 11 to 25 ps better than its last sign-off (top-signoff-7), over the margins of 0, 10 and 0 ps, and the top's own margins are not yet derived (`runs/stage_margins.rst`). `make check-margins` fails at the top.
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
 - Flat timing of the whole block (`make check-flat-top`) on the final database (top-resize-6) reads setup -21.5 ps on one endpoint and hold +11.7 ps in the functional mode at the slow corner, on the same path as the top's own miss, so the check fails. The other five sessions pass: setup +196.3, +139.1, +578.2, +737.0 and +680.8 ps and hold +3.9, +7.4, +11.7, +3.9 and +7.4 ps (func fast and typical, shift slow, fast and typical).
