@@ -1,7 +1,8 @@
 TOP_WORK = $(CURDIR)/build/sf_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sf_top/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sf_top/eco
-TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/sf_top/resize
+TOP_RESIZE_RESULTS = $(TOP_WORK)/results/asap7/sf_top/resize
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/sf_top/size
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sf_top/base
 TOP_THREADS ?= 6
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
@@ -13,7 +14,7 @@ TOP_PLACE_ABSTRACT ?= final
 TOP_PLACE_ORFS = $(TOP_ORFS) BANK_ABSTRACT=$(CURDIR)/build/sf_bank/abstract/$(TOP_PLACE_ABSTRACT)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-check-floorplan top-early top-clean \
-  top-cts top-grt top-route top-finish top-base-timing top-eco top-eco-timing top-resize top-image top-signoff handoff handoff-check handoff-check-fault
+  top-cts top-grt top-route top-finish top-base-timing top-eco top-eco-timing top-resize top-resize-timing top-size top-image top-signoff handoff handoff-check handoff-check-fault
 
 top-synth: bank-abstract-$(TOP_PLACE_ABSTRACT)
 	$(TOP_PLACE_ORFS) synth
@@ -84,40 +85,63 @@ top-eco: top-base-timing
 # incremental route ended in GRT-0703 four times.
 TOP_RESIZE_SPEF = build/signoff/sf_top.eco_timing/parasitics
 TOP_RESIZE_THREADS ?= 6
-# Pins at which the route of these edits stopped with DRT-1231. The route runs again, up to three times,
-# when it adds one.
-TOP_RESIZE_PINS = $(TOP_FINAL_RESULTS)/access_pins.txt
+TOP_RESIZE_PINS = $(TOP_RESIZE_RESULTS)/access_pins.txt
 TOP_RESIZE_ORFS = $(TOP_ORFS) FLOW_VARIANT=resize ECO_BASE=eco ECO_SPEF_DIR=$(abspath $(TOP_RESIZE_SPEF))
+
+# $(call route_plan,flow command,access pin list)
+# A plan's edits are made and routed, to GDS. Pins at which such a route stopped with DRT-1231 are
+# listed, and the route runs again, up to three times, when it adds one.
+define route_plan
+	cp flow/sf_top/resize_access_pins.txt $(2)
+	for attempt in 1 2 3; do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20 \
+	    ECO_ACCESS_PINS=$(2) && break; \
+	  test $$attempt -lt 3 || exit 1; \
+	  test $$(wc -l < $(2)) -ge $$(( $$(wc -l < flow/sf_top/resize_access_pins.txt) + attempt )) || exit 1; \
+	done
+	$(1) do-finish
+	$(1) do-gds
+endef
 
 top-eco-timing: top-eco
 	-signoff run signoff/sf_top.toml -D variant=eco --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.eco_timing
 	test -s $(TOP_RESIZE_SPEF)/SS.spef
 
 top-resize: top-eco-timing
-	mkdir -p $(TOP_FINAL_RESULTS)
+	mkdir -p $(TOP_RESIZE_RESULTS)
 	$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/resize_plan.tcl RUN_LOG_NAME_STEM=5_resize_plan \
 	  ECO_SETUP_MARGIN=15 ECO_SETUP_ITERATIONS=200 ECO_SETUP_ROUNDS=4 \
 	  ECO_WIRE_DELAY=40 ECO_REPEATER=BUFx6f_ASAP7_75t_SL ECO_REPEATER_MOVE=5 ECO_ESTIMATE_TOLERANCE=1
-	cp flow/sf_top/resize_access_pins.txt $(TOP_RESIZE_PINS)
-	for attempt in 1 2 3; do \
-	  $(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20 \
-	    ECO_ACCESS_PINS=$(TOP_RESIZE_PINS) && break; \
-	  test $$attempt -lt 3 || exit 1; \
-	  test $$(wc -l < $(TOP_RESIZE_PINS)) -ge $$(( $$(wc -l < flow/sf_top/resize_access_pins.txt) + attempt )) || exit 1; \
-	done
-	$(TOP_RESIZE_ORFS) do-finish
-	$(TOP_RESIZE_ORFS) do-gds
+	$(call route_plan,$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS),$(TOP_RESIZE_PINS))
 
-top-image: top-resize
-	QT_QPA_PLATFORM=offscreen $(TOP_RESIZE_ORFS) run \
+# The sizing ECO tries larger sizes, one cell at a time on sign-off's extraction of the resizing ECO's
+# database, on the paths within 5 ps of missing, and makes them as the resizing ECO does, written as
+# the variant size. The resizing ECO's repair had left the parity XNOR of the one path that missed in
+# top-signoff-7 at its smallest size. A pin over the slew limit gets a repeater halfway along its route.
+TOP_SIZE_SPEF = build/signoff/sf_top.resize_timing/parasitics
+TOP_SIZE_PINS = $(TOP_FINAL_RESULTS)/access_pins.txt
+TOP_SIZE_ORFS = $(TOP_ORFS) FLOW_VARIANT=size ECO_BASE=resize ECO_SPEF_DIR=$(abspath $(TOP_SIZE_SPEF)) \
+	NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS)
+
+top-resize-timing: top-resize
+	-signoff run signoff/sf_top.toml -D variant=resize --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.resize_timing
+	test -s $(TOP_SIZE_SPEF)/SS.spef
+
+top-size: top-resize-timing
+	mkdir -p $(TOP_FINAL_RESULTS)
+	$(TOP_SIZE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size_plan.tcl RUN_LOG_NAME_STEM=5_size_plan \
+	  ECO_SETUP_MARGIN=5 ECO_SIZING_PATHS=20 ECO_ESTIMATE_TOLERANCE=1 ECO_REPEATER_MOVE=5
+	$(call route_plan,$(TOP_SIZE_ORFS),$(TOP_SIZE_PINS))
+
+top-image: top-size
+	QT_QPA_PLATFORM=offscreen $(TOP_SIZE_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/sf_top/final_picture.tcl \
 		RUN_LOG_NAME_STEM=6_picture \
 		OPENROAD_CMD="openroad -gui -exit -no_init -threads 4"
 	test -s $(TOP_WORK)/final.png
 
-top-signoff: top-resize
+top-signoff: top-size
 	signoff run signoff/sf_top.toml -j $(TOP_THREADS) --out build/signoff/sf_top.full
 
 top-early: top-place
@@ -128,9 +152,9 @@ top-clean:
 
 # hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and the constraints
 HANDOFF ?= build/handoff
-TOP_VIEW_RUN = $(TOP_RESIZE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
+TOP_VIEW_RUN = $(TOP_SIZE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sf_top/handoff_view.tcl VIEW_DIR=$(CURDIR)/$(HANDOFF)/sf_top
 
-handoff: top-resize bank-abstract
+handoff: top-size bank-abstract
 	mkdir -p $(HANDOFF)/sf_bank $(HANDOFF)/sf_top
 	cp build/sf_bank/results/asap7/sf_bank/eco/6_final.gds build/sf_bank/results/asap7/sf_bank/eco/6_final.v \
 	  build/sf_bank/results/asap7/sf_bank/eco/6_final.spef build/sf_bank/abstract/final/sf_bank.lef \

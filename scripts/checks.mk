@@ -5,7 +5,7 @@ CHECK_OPENROAD := openroad -python -no_splash -exit -threads 1
 # the latest stage of each level; a missing database fails the check that reads it
 CHECK_BANK_DIR := build/sf_bank/results/asap7/sf_bank/base
 CHECK_TOP_DIR := build/sf_top/results/asap7/sf_top/base
-CHECK_TOP_ECO_ODB := build/sf_top/results/asap7/sf_top/resize/6_final.odb
+CHECK_TOP_ECO_ODB := build/sf_top/results/asap7/sf_top/size/6_final.odb
 CHECK_BANK_ODB ?= $(or $(wildcard build/sf_bank/results/asap7/sf_bank/eco/6_final.odb),$(lastword $(wildcard $(addprefix $(CHECK_BANK_DIR)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(CHECK_BANK_DIR)/3_place.odb)
 CHECK_TOP_PLACED_ODB ?= $(or $(wildcard $(CHECK_TOP_ECO_ODB)),$(lastword $(wildcard $(addprefix $(CHECK_TOP_DIR)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(CHECK_TOP_DIR)/3_place.odb)
 CHECK_TOP_ODB ?= $(or $(lastword $(wildcard $(addprefix $(CHECK_TOP_DIR)/,2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb))),$(CHECK_TOP_DIR)/2_floorplan.odb)

@@ -3,7 +3,7 @@ SCAN_SHIFT_CASES := tests/cases/checks
 SCAN_SHIFT := python3 scripts/scan_shift.py
 SCAN_SHIFT_BANK_NETLIST ?= build/sf_bank/results/asap7/sf_bank/eco/6_final.v
 SCAN_SHIFT_BANK_DATABASE ?= build/sf_bank/results/asap7/sf_bank/eco/6_final.odb
-SCAN_SHIFT_TOP_NETLIST ?= build/sf_top/results/asap7/sf_top/resize/6_final.v
+SCAN_SHIFT_TOP_NETLIST ?= build/sf_top/results/asap7/sf_top/size/6_final.v
 
 # A bad input passes only when the script exits 1 with its verdict, and the
 # recipe then checks each chain's line, so a crash is not taken for a caught fault.

@@ -6,7 +6,7 @@ FLAT_THREADS := 2
 # The partition's ECO variant is the one that sign-off reads and the top's abstract comes from, once it is written.
 FLAT_BANK_RESULTS := build/sf_bank/results/asap7/sf_bank
 FLAT_BANK_DIR ?= $(FLAT_BANK_RESULTS)/$(if $(wildcard $(FLAT_BANK_RESULTS)/eco/6_final.v),eco,base)
-FLAT_TOP_DIR ?= build/sf_top/results/asap7/sf_top/resize
+FLAT_TOP_DIR ?= build/sf_top/results/asap7/sf_top/size
 
 # Each corner reads the kit's Liberty as the partition's flow lists it, and the macros' views. The top's
 # own lists hold the partition's abstract, which has no place in a flat session.

@@ -8,7 +8,7 @@ patience = 3
 # timing that feeds the next ECO.
 [vars]
 abstract = "final"
-variant = "resize"
+variant = "size"
 
 [files]
 synth = "build/sf_top/results/asap7/sf_top/base/1_synth.v"
