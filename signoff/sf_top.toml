@@ -4,8 +4,8 @@ design = "designs/sf_top.json"
 patience = 3
 
 # the routed partition's abstract, or the placed one's for the early check of the placed top
-# The final database is the resizing ECO's. The base and eco variants are read only for the sign-off
-# timing that feeds the next ECO.
+# The final database is the sizing ECO's. The base, eco and resize variants are read only for the
+# sign-off timing that feeds the next ECO.
 [vars]
 abstract = "final"
 variant = "size"
