@@ -40,12 +40,12 @@ registers, at most 595 ps at the slow corner, the specification's limit. The
 mesh stops' clocks must be delayed to the mean arrival at the port
 registers, because the mesh port budgets count from it. The sign-off
 command measured these means on the top's final database (run
-top-signoff-7).
+top-signoff-9).
 
 ========  ==========  ==========  ==========
 clock     slow        typical     fast
 ========  ==========  ==========  ==========
-clk_mesh  511.6 ps    411.2 ps    358.2 ps
+clk_mesh  511.5 ps    411.2 ps    358.1 ps
 clk_ring  113.1 ps    86.7 ps     72.9 ps
 ========  ==========  ==========  ==========
 
@@ -138,7 +138,7 @@ each tag RAM and 2 mW for each LRU RAM, 144 mW of macro power for the whole
 block. The feed points that the block's drop figure assumes are those of the
 top's power grid settings, and the chip must provide bumps at those points.
 At those points the top's drop is 1.41% on ``VDD`` and 1.45% on ``VSS``
-(top-signoff-7), and each partition's 0.542% (bank-signoff-5).
+(top-signoff-9), and each partition's 0.542% (bank-signoff-5).
 
 Ring node number
 ----------------
@@ -192,10 +192,9 @@ Hand-off views
 --------------
 
 The repository's make builds every view from a clean checkout. The views
-of the top's final database (top-resize-6) and of the partition's signed-off
-database were built and read back with no failure (``HANDOFF CHECK PASS``).
-The top's database is not signed off, so its views must be built again from
-the one that is.
+of the top's signed-off database (top-size-2, top-signoff-9) and of the
+partition's (bank-signoff-5) were built by ``make handoff`` and read back
+with no failure (``HANDOFF CHECK PASS``).
 
 ==========  ===================================================================
 view        contents

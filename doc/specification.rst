@@ -631,12 +631,13 @@ Against the sign-off timing of the routed top before its ECO (top-timing-3,
 global route (top-grt-5) are +29.3, +42.9 and +33.3 ps, over every margin.
 The worst paths end at snoop output registers on the edge clock branches
 and start at the decision buffers' widest fanouts, whose wires the estimates
-read short. The top's ECOs on sign-off's own extraction have not closed that
-gap: its last full sign-off (top-signoff-7, after the resizing ECO) reads
--13.6 ps, so the drops are +11.3, +24.9 and +15.3 ps. No margin has been
-derived for the top from its own data yet. Margins that cover these drops
-with the partition's guard would be about 20, 35 and 25 ps, and the top's
-setup repair at each stage would have to reach that far.
+read short. The top's ECOs on sign-off's own extraction make up that gap
+after the detailed route. Its sign-off after the sizing ECO (top-signoff-9)
+reads +5.3 ps, so the drops are -7.6, +6.0 and -3.6 ps, within every
+margin. No margin has been derived for the top from its own data yet.
+Margins that cover the drops before the ECOs with the partition's guard
+would be about 35, 50 and 40 ps, and the top's setup repair at each stage
+would have to reach that far.
 
 The margins stand in ``flow/common/stage_margins.mk``, which both flows read.
 ``make check-margins`` reads each stage's WNS and the sign-off WNS of the

@@ -85,3 +85,7 @@ top-resize-7,uncommitted (top-resize-6 with a size sweep on the extraction after
 top-signoff-7,2e1f5aa (top-resize-6's database; one slew pin over),sf_top,signoff,-13.6,-13.6,+3.9,0,0,8356.7,top_resize.rst
 top-size-1,7c262ce with a sizing plan outside the flow (3 cells of the missing path resized on top-signoff-7's extraction; not in make),sf_top,eco (size),+5.5 (plan and second session),0.0,+3.9,,0,,top_resize.rst
 top-timing-7,7c262ce (signoff --only timing on top-size-1),sf_top,signoff (timing only),+5.6,0.0,+3.9,,,,top_resize.rst
+top-size-2,6d92466 (make top-size: 3 cells resized and a slew repeater halfway along the scan link's route),sf_top,eco (size),+5.5 (plan and second session),0.0,+3.9,,0,,top_resize.rst
+top-signoff-8,a2a1da1 (top-size-2's database; stopped after its timing checks since the pending rows of slack and slew had no miss under them),sf_top,signoff (stopped),+5.3,0.0,+4.0,,,,top_resize.rst
+top-signoff-9,eccfaf3 (top-size-2's database),sf_top,signoff,+5.3,0.0,+4.0,0,0,8357.0,top_resize.rst
+top-size-3,uncommitted (make top-size's plan with a margin of 15 ps over 100 paths; plan only),sf_top,eco plan,,,,,,,top_resize.rst

@@ -17,16 +17,16 @@ sf_bank,wire_length_um,192790
 sf_top,bench_miss_heavy_requests_per_cycle,1.569
 sf_top,bench_requests_per_cycle,3.72
 sf_top,bench_uncontended_latency_cycles,8
-sf_top,cell_area_um2,8356.73
+sf_top,cell_area_um2,8356.99
 sf_top,core_area_um2,160622
 sf_top,die_area_um2,162464
 sf_top,excepted_endpoints,254
 sf_top,exceptions,16
-sf_top,hold_slack_ns,0.003915
+sf_top,hold_slack_ns,0.003982
 sf_top,max_delays_ns,1
 sf_top,period_ns,1
 sf_top,power_mw,357.736
-sf_top,setup_slack_ns,-0.013623
+sf_top,setup_slack_ns,0.005299
 sf_top,synth_cells,48781
 sf_top,timed_endpoints,35656
-sf_top,wire_length_um,722173
+sf_top,wire_length_um,722196

@@ -218,10 +218,9 @@ The top's full runs of the third pass are recorded with its ECOs in
 ``runs/top_eco.rst`` and ``runs/top_resize.rst``. top-signoff-5 at c017387
 on the fourth ECO's database took 66 minutes with ``-j 10``, and
 top-signoff-6 at b2b9de4 on the first resizing ECO's database 92 minutes
-with ``-j 8``. The last, top-signoff-7 at 2e1f5aa on the database of the
-current resizing ECO (top-resize-6), took 90 minutes with ``-j 8`` and
-wrote the top's figures to ``runs/signoff.csv`` with ``--record``. It
-fails on one setup endpoint and on one slew pin.
+with ``-j 8``. top-signoff-7 at 2e1f5aa on the database of the current
+resizing ECO (top-resize-6) took 90 minutes with ``-j 8`` and failed on
+one setup endpoint and on one slew pin.
 
 .. code-block:: text
 
@@ -232,15 +231,31 @@ fails on one setup endpoint and on one slew pin.
    PASS  drc          3 of 3 items passed
    SIGNOFF FAIL sf_top (not signed off): 27 passed; failed: electrical; open: slack
 
-=====================  ==============  ==============  ==============  ==============  ==============
-figure                 top-signoff-3   top-signoff-4   top-signoff-5   top-signoff-6   top-signoff-7
-=====================  ==============  ==============  ==============  ==============  ==============
-setup slack, SS        -277.9 ps       -56.7 ps        -45.7 ps        -42.0 ps        -13.6 ps
-hold slack, FF         -6.9 ps         -2.8 ps         +4.6 ps         +4.5 ps         +3.9 ps
-slew misses, SS        119             12              1               0               1
-open nets              0               3               0               0               0
-clock slew, TT         63.9 ps         47.2 ps         47.4 ps         47.4 ps         47.4 ps
-port skew, FF          50.9 ps         43.4 ps         43.3 ps         43.0 ps         43.6 ps
-IR drop, VDD and VSS   1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%
-DRC                    pass            pass            pass            pass            pass
-=====================  ==============  ==============  ==============  ==============  ==============
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+figure                 top-signoff-3   top-signoff-4   top-signoff-5   top-signoff-6   top-signoff-7   top-signoff-9
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+setup slack, SS        -277.9 ps       -56.7 ps        -45.7 ps        -42.0 ps        -13.6 ps        +5.3 ps
+hold slack, FF         -6.9 ps         -2.8 ps         +4.6 ps         +4.5 ps         +3.9 ps         +4.0 ps
+slew misses, SS        119             12              1               0               1               0
+open nets              0               3               0               0               0               0
+clock slew, TT         63.9 ps         47.2 ps         47.4 ps         47.4 ps         47.4 ps         47.4 ps
+port skew, FF          50.9 ps         43.4 ps         43.3 ps         43.0 ps         43.6 ps         43.7 ps
+IR drop, VDD and VSS   1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%    1.41%, 1.45%
+DRC                    pass            pass            pass            pass            pass            pass
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The sizing ECO's database (top-size-2, ``runs/top_resize.rst``) signs off.
+Its first run (top-signoff-8) was stopped after its timing checks, which
+failed only on pending rows with no miss left under them. With the rows
+removed, top-signoff-9 at eccfaf3 took 91 minutes with ``-j 8`` and wrote
+the top's figures to ``runs/signoff.csv`` with ``--record``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 893 s
+   PASS  slack        33 of 33 items passed, 896 s
+   PASS  ir           2 of 2 items passed, 1915 s
+   PASS  clocks       16 of 16 items passed, 3233 s
+   PASS  mutants      2 of 2 items passed, 3806 s
+   PASS  drc          3 of 3 items passed, 5470 s
+   SIGNOFF PASS sf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -90,32 +90,39 @@ estimates the nets that it changes, read -45.7 ps in its full sign-off
 (top-signoff-5), through nets that it had rerouted beside its changes. The
 first resizing ECO on that database (``runs/top_resize.rst``) read -42.0 ps
 in its full sign-off (top-signoff-6), and the resizing ECO of the current
-flow (top-resize-6) reads -13.6 ps on one endpoint (top-signoff-7).
+flow (top-resize-6) -13.6 ps on one endpoint (top-signoff-7). The sizing ECO
+after it (top-size-2) signs off at +5.3 ps (top-signoff-9).
 
-===============================  ==========  =============  =============  =============  =============  ======
-stage                            WNS         top-timing-4   top-signoff-5  top-signoff-6  top-signoff-7  margin
-===============================  ==========  =============  =============  =============  =============  ======
-placement (top-place-14)         -2.3 ps     +45.1 ps       +43.4 ps       +39.7 ps       +11.3 ps       0 ps
-clock tree (top-cts-10)          +11.3 ps    +58.7 ps       +57.0 ps       +53.3 ps       +24.9 ps       10 ps
-global route (top-grt-5)         +1.7 ps     +49.1 ps       +47.4 ps       +43.7 ps       +15.3 ps       0 ps
-sign-off                                     -47.4 ps       -45.7 ps       -42.0 ps       -13.6 ps
-===============================  ==========  =============  =============  =============  =============  ======
+===============================  ==========  =============  =============  =============  =============  =============  ======
+stage                            WNS         top-timing-4   top-signoff-5  top-signoff-6  top-signoff-7  top-signoff-9  margin
+===============================  ==========  =============  =============  =============  =============  =============  ======
+placement (top-place-14)         -2.3 ps     +45.1 ps       +43.4 ps       +39.7 ps       +11.3 ps       -7.6 ps        0 ps
+clock tree (top-cts-10)          +11.3 ps    +58.7 ps       +57.0 ps       +53.3 ps       +24.9 ps       +6.0 ps        10 ps
+global route (top-grt-5)         +1.7 ps     +49.1 ps       +47.4 ps       +43.7 ps       +15.3 ps       -3.6 ps        0 ps
+sign-off                                     -47.4 ps       -45.7 ps       -42.0 ps       -13.6 ps       +5.3 ps
+===============================  ==========  =============  =============  =============  =============  =============  ======
 
 The columns after the first give each stage's drop to that sign-off run.
 ``make check-margins`` reads the top's last full sign-off run
-(top-signoff-7) and fails at the top on all three stages.
+(top-signoff-9) and passes at both levels.
 
 .. code-block:: text
 
-   sf_top   place        -2.3     -13.6    11.3     0.0  FAIL
-   sf_top   cts          11.3     -13.6    24.9    10.0  FAIL
-   sf_top   route         1.7     -13.6    15.3     0.0  FAIL
-   STAGE MARGINS FAIL
+   sf_top   place        -2.3       5.3    -7.6     0.0  PASS
+   sf_top   cts          11.3       5.3     6.0    10.0  PASS
+   sf_top   route         1.7       5.3    -3.6     0.0  PASS
+   STAGE MARGINS PASS
+
+The top's drops are within its margins only because of the three ECOs after
+its detailed route, which gained 36.9 ps on the extraction of the routed
+top (top-timing-3, -31.6 ps). Against that extraction the drops are +29.3,
++42.9 and +33.3 ps, so the top's stages still read its long wires short.
 
 Not run
 -------
 
 The margins rest on one run at each level, so their spread is not known.
-The top's margins have not been derived from its own data, since a margin
-that covers its drops (about 20 to 35 ps with the partition's guard, from top-signoff-7) would
-call for a new pass of the top from placement, which was not run.
+The top's margins have not been derived from its own data. A margin that
+covers its drops before the ECOs (about 35 to 50 ps with the partition's
+guard, from top-timing-3) would call for a new pass of the top from
+placement, which was not run.

@@ -1,5 +1,5 @@
-Resizing ECO of the top
-=======================
+Resizing and sizing ECOs of the top
+===================================
 
 The top's ECO database (top-eco-4) missed setup by 45.7 ps on 10 endpoints
 and slew by 16 ps on one pin in its full sign-off (top-signoff-5). A second
@@ -8,7 +8,10 @@ times (``runs/top_eco.rst``). The resizing ECO (``make top-resize``) repairs
 the same database again in two sessions, so that no route is kept up to date
 while the repair runs. The sign-off command's timing of the ECO database
 (top-timing-5, ``make top-eco-timing``) gives its extraction, and reads the
-same -45.7 ps and 336.3 ps of slew as top-signoff-5.
+same -45.7 ps and 336.3 ps of slew as top-signoff-5. The sizing ECO
+(``make top-size``) then repairs the resizing ECO's database on its own
+extraction, and its database (top-size-2) is the top's final one, signed
+off in top-signoff-9.
 
 Method
 ------
@@ -198,8 +201,8 @@ the one path 8.5 ps later, on the repeater ahead of it
 The committed plan script was run again on 6 threads and wrote the same
 plan and netlist, byte for byte.
 
-Sign-off and checks of the final database
------------------------------------------
+Sign-off and checks of top-resize-6
+-----------------------------------
 
 The full sign-off run of top-resize-6 (top-signoff-7 at 2e1f5aa, ``-j 8``,
 90 minutes) fails on the one setup endpoint above and on one slew pin. The
@@ -237,8 +240,8 @@ and its other five sessions pass with hold of +3.9 ps or more.
 Through the hierarchy (``make check-clock-top``) the clock reads 563.2 ps
 of insertion and 83.6 ps of skew at the slow corner (HIERARCHY CLOCK PASS).
 
-A sizing pass on the final database
------------------------------------
+A sizing pass on top-resize-6
+-----------------------------
 
 A pass that is not in the flow tried larger drives on top-resize-6's own
 extraction (top-signoff-7's), one cell at a time on the paths within 5 ps
@@ -269,14 +272,108 @@ hold, FF           +3.9 ps        +3.9 ps
 slew misses, SS    1              1
 =================  =============  =============
 
-Its database has had no full sign-off run, so the flow keeps top-resize-6
-as the top's final database, and the pass is not in ``make top-resize``.
+That database had no full sign-off run. The pass then went into the flow
+as the sizing ECO, below.
+
+Sizing ECO (top-size-2)
+-----------------------
+
+``make top-size`` runs the pass above as the top's last stage, on the
+resizing ECO's database and the sign-off command's extraction of it, and
+writes the variant ``size``, which sign-off, the checks, the picture and the
+hand-off read. Its route session is the resizing ECO's.
+
+The pass also places a repeater on each pin that the extraction reads over
+the slew limit. The scan link of top-signoff-7's slew miss runs from the
+bottom edge under ``u_bank6`` to the channel between the two rows of
+partitions. The straight line between its pins crosses ``u_bank6`` for its
+whole length, which is why the resizing plan found no row for its repeater.
+Its route runs 224 um round the partition, through the channel between
+``u_bank6`` and ``u_bank7``. The repeater, a copy of the net's driver, now
+goes to the row point nearest halfway along the routed wire, which the plan
+finds by walking the wire's segments from the driver. Driver sizes alone
+would not do. On the extraction the pin reads 310.9 ps with a BUFx12f
+driver and 299.5 ps with a BUFx24, against 320 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0986] 18 cells on the missing paths tried, 3 resized on the extraction
+   [INFO FLW-0989] slew_repeater_1 at (421416 72198) for g_snoop\[3\].u_snoop/wire16845/A, halfway along 224.064 um of route at (420108 72198)
+   worst slack max 5.5
+   [INFO FLW-0971] 3 cells resized and 1 buffers added
+
+The three new sizes are those of top-size-1. Legalisation moved the
+repeater by 0.2 um. The plan took 15 minutes and its route session 53,
+with 6 threads. The router reached no violation after 7 iterations.
+
+Sign-off of the sizing ECO
+--------------------------
+
+The first full run on top-size-2 (top-signoff-8) read every setup, hold
+and slew item as passing, and failed only on the pending rows of slack and
+slew, which no longer had a miss under them. The command reads the pending
+rows when it starts, so the run was stopped after its timing checks, the
+rows were removed (eccfaf3), and the run was made again with ``--record``
+(top-signoff-9, ``-j 8``, 91 minutes).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 893 s
+   PASS  slack        33 of 33 items passed, 896 s
+   PASS  clocks       16 of 16 items passed, 3233 s
+   PASS  drc          3 of 3 items passed, 5470 s
+   SIGNOFF PASS sf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+figure                     top-signoff-7       top-signoff-9
+=========================  ==================  ==================
+setup slack, func SS       -13.6 ps            +5.3 ps
+setup slack, func TT, FF   +147.9, +209.4 ps   +147.5, +210.8 ps
+hold slack, FF             +3.9 ps             +4.0 ps
+slew misses, SS            1                   0
+worst slew, SS             336.8 ps            307.9 ps
+port registers, FF         43.6 ps             43.7 ps
+IR drop, VDD and VSS       1.41%, 1.45%        1.41%, 1.45%
+flat setup, func SS        -21.5 ps            -0.04 ps
+flat hold, worst           +3.9 ps             +4.0 ps
+SLVT share                 24.80%              24.80%
+hold buffers               1.48%               1.48%
+=========================  ==================  ==================
+
+The worst setup endpoint is now ``g_request[7].u_register/req_data[20]``,
+and the parity path of top-signoff-7 reads +7.8 ps. DRC, LVS, routing, IR
+drop, equivalence, gate-level runs, coverage and mutants (28 of 30, 17 of
+20 in control) pass as before, and no pin is over the slew limit at any
+corner.
+
+The project's checks on the same database: scan shift passes on all 9
+chains, ``HANDOFF CHECK PASS``, SLVT 24.80%, hold buffers 1.48%, and
+through the hierarchy the clock reads 563.4 ps of insertion and 83.8 ps of
+skew at the slow corner (68.5 ps fast, 73.1 ps typical). ``make
+check-margins`` passes at both levels. Flat timing (``make
+check-flat-top``) fails in func at the slow corner by 0.04 ps, on the
+parity path that the top's own sign-off reads at +7.8 ps.
+
+.. code-block:: text
+
+   FLAT SETUP FAIL: func slow worst -0.0 ps, total -0.0 ps, see build/flat/top/func.slow.paths.rpt
+   FLAT TIMING FAIL: 1 findings in 6 sessions
+
+The gap is the partition's timing view. The view gives ``u_bank0/dec_valid``
+at 731.4 ps, where the flat netlist's output buffer switches at 735.7 ps,
+and from that pin to the output of the top's first buffer the top reads
+64.1 ps where the flat session reads 67.6 ps, with 192 ps of slew at that
+buffer's input. The sizing ECO tries only paths within 5 ps of missing on
+the top's own timing, and this path stood at +7.8 ps there.
 
 What went unchecked
 -------------------
 
 The second pin of DRT-1231 came in a later router iteration, so a rebuild
-can meet another one, for which ``make top-resize`` runs the route again.
-Why the router loses those pins' access points was not found. The sizing
-pass above has no full sign-off run, and a repeater for the scan link at a
-point nearer one end of its wire than halfway was not tried.
+can meet another one, for which ``make top-resize`` and ``make top-size``
+run the route again. Why the router loses those pins' access points was
+not found. The route midpoint serves a net with one load, which is every
+slew miss so far; a net with several loads would take the path to the load
+named in the report. The sizing ECO does not time the paths that cross a
+partition's pins flat, so it cannot see the view's gap that makes flat
+timing fail.
