@@ -53,6 +53,7 @@ The top of the third pass was built from synthesis against the signed-off partit
 - The partition's signed-off database comes from its ECO before the ECO set the don't-use list and estimated the nets that it changes, and it has no decaps (23,800 before its ECO) and one don't-use cell (a NOR2xp67). A rebuild of the partition from this commit runs the current ECO, which was not run on the partition, so its database would differ from the signed-off one.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
+- The release is not made. A `make signoff` from a clean checkout runs every stage of both levels, both sign-off runs and the project's checks one after another. The stage times of this project's runs add up to about 17 hours, which is longer than one working session, so the run has not been made.
 
 ## Using it
 
