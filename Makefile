@@ -17,7 +17,7 @@ SIGNOFF_TARGETS := bank-signoff top-signoff top-place-report bank-stages check-m
 signoff:
 	$(MAKE) -k $(SIGNOFF_TARGETS)
 
-include $(wildcard flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/checks.mk scripts/scan.mk scripts/timing.mk scripts/rc.mk)
+include $(wildcard flow/common/eco_route.mk flow/tech.mk flow/bank.mk flow/top.mk model/model.mk scripts/checks.mk scripts/scan.mk scripts/timing.mk scripts/rc.mk)
 
 # tools the checks need beyond the machine's image
 ci-install:

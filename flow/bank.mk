@@ -68,18 +68,17 @@ bank-stages: bank-finish
 # last repairs on the routed database from sign-off's own extraction, written as the variant eco
 BANK_ECO_SPEF = build/signoff/sf_bank.base_timing/parasitics
 BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/sf_bank/eco
+BANK_ECO_RUN = RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF_DIR=$(abspath $(BANK_ECO_SPEF)) \
+  ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10 ECO_ROUTE_ITERATIONS=20
 
 bank-base-timing: bank-finish $(BANK_RESULTS)/1_synth.v
 	-signoff run signoff/sf_bank.toml -D variant=base --only timing -j $(BANK_THREADS) --out build/signoff/sf_bank.base_timing
 	test -s $(BANK_ECO_SPEF)/SS.spef
 
 bank-eco: bank-base-timing
-	mkdir -p $(BANK_WORK)/results/asap7/sf_bank/eco
-	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SPEF_DIR=$(abspath $(BANK_ECO_SPEF)) \
-	  ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10 ECO_ROUTE_ITERATIONS=20
-	$(BANK_ECO_FLOW) do-finish
-	$(BANK_ECO_FLOW) do-gds
+	mkdir -p $(BANK_ECO_RESULTS)
+	$(call eco_route_retries,$(BANK_ECO_FLOW),$(BANK_ECO_RUN),$(BANK_ECO_RESULTS)/access_pins.txt,flow/sf_bank/eco_access_pins.txt)
 
 # sign-off reads the synthesised netlist under this name
 $(BANK_RESULTS)/1_synth.v: $(BANK_RESULTS)/1_2_yosys.v

@@ -86,22 +86,9 @@ top-eco: top-base-timing
 TOP_RESIZE_SPEF = build/signoff/sf_top.eco_timing/parasitics
 TOP_RESIZE_THREADS ?= 6
 TOP_RESIZE_PINS = $(TOP_RESIZE_RESULTS)/access_pins.txt
+TOP_ACCESS_PINS = flow/sf_top/resize_access_pins.txt
+TOP_ECO_ROUTE = RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20
 TOP_RESIZE_ORFS = $(TOP_ORFS) FLOW_VARIANT=resize ECO_BASE=eco ECO_SPEF_DIR=$(abspath $(TOP_RESIZE_SPEF))
-
-# $(call route_plan,flow command,access pin list)
-# A plan's edits are made and routed, to GDS. Pins at which such a route stopped with DRT-1231 are
-# listed, and the route runs again, up to three times, when it adds one.
-define route_plan
-	cp flow/sf_top/resize_access_pins.txt $(2)
-	for attempt in 1 2 3; do \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20 \
-	    ECO_ACCESS_PINS=$(2) && break; \
-	  test $$attempt -lt 3 || exit 1; \
-	  test $$(wc -l < $(2)) -ge $$(( $$(wc -l < flow/sf_top/resize_access_pins.txt) + attempt )) || exit 1; \
-	done
-	$(1) do-finish
-	$(1) do-gds
-endef
 
 top-eco-timing: top-eco
 	-signoff run signoff/sf_top.toml -D variant=eco --only timing -j $(TOP_THREADS) --out build/signoff/sf_top.eco_timing
@@ -113,7 +100,7 @@ top-resize: top-eco-timing
 	  RUN_SCRIPT=$(CURDIR)/flow/common/resize_plan.tcl RUN_LOG_NAME_STEM=5_resize_plan \
 	  ECO_SETUP_MARGIN=15 ECO_SETUP_ITERATIONS=200 ECO_SETUP_ROUNDS=4 \
 	  ECO_WIRE_DELAY=40 ECO_REPEATER=BUFx6f_ASAP7_75t_SL ECO_REPEATER_MOVE=5 ECO_ESTIMATE_TOLERANCE=1
-	$(call route_plan,$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS),$(TOP_RESIZE_PINS))
+	$(call eco_route_retries,$(TOP_RESIZE_ORFS) NUM_CORES=$(TOP_RESIZE_THREADS) OMP_NUM_THREADS=$(TOP_RESIZE_THREADS),$(TOP_ECO_ROUTE),$(TOP_RESIZE_PINS),$(TOP_ACCESS_PINS))
 
 # The sizing ECO tries larger sizes, one cell at a time on sign-off's extraction of the resizing ECO's
 # database, on the paths within 5 ps of missing, and makes them as the resizing ECO does, written as
@@ -132,7 +119,7 @@ top-size: top-resize-timing
 	mkdir -p $(TOP_FINAL_RESULTS)
 	$(TOP_SIZE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size_plan.tcl RUN_LOG_NAME_STEM=5_size_plan \
 	  ECO_SETUP_MARGIN=5 ECO_SIZING_PATHS=20 ECO_ESTIMATE_TOLERANCE=1 ECO_REPEATER_MOVE=5
-	$(call route_plan,$(TOP_SIZE_ORFS),$(TOP_SIZE_PINS))
+	$(call eco_route_retries,$(TOP_SIZE_ORFS),$(TOP_ECO_ROUTE),$(TOP_SIZE_PINS),$(TOP_ACCESS_PINS))
 
 top-image: top-size
 	QT_QPA_PLATFORM=offscreen $(TOP_SIZE_ORFS) run \

@@ -50,7 +50,7 @@ The top of the third pass was built from synthesis against the signed-off partit
 - The stage margins rest on one run at each level, so their spread is unknown. `make check-margins` passes at both levels, but at the top only because its three ECOs after the detailed route gained 36.9 ps on the extraction of the routed top; against that extraction its stages read 29 to 43 ps better, over every margin, and the top's own margins are not yet derived (`runs/stage_margins.rst`).
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
 - Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with hold of +4.0 ps or more (`runs/top_resize.rst`).
-- The partition's signed-off database comes from its ECO before the ECO set the don't-use list and estimated the nets that it changes, and it has no decaps (23,800 before its ECO) and one don't-use cell (a NOR2xp67). A rebuild of the partition from this commit runs the current ECO, which was not run on the partition, so its database would differ from the signed-off one.
+- The partition's signed-off database comes from its ECO before the ECO set the don't-use list and estimated the nets that it changes, and it has no decaps (23,800 before its ECO) and one don't-use cell (a NOR2xp67). The current ECO, run on the partition's routed database in a variant of its own, needed the DRT-1231 restart that `make bank-eco` now has, and left one M2 marker at a tag RAM, setup +17.6 ps and hold +0.3 ps (bank-eco-7, `runs/bank_eco_rerun.rst`). A rebuild of the partition from this commit would give that database, not the signed-off one.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
 - The release is not made. A `make signoff` from a clean checkout runs every stage of both levels, both sign-off runs and the project's checks one after another. The stage times of this project's runs add up to about 17 hours, which is longer than one working session, so the run has not been made.
