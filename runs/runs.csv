@@ -88,6 +88,6 @@ top-timing-7,7c262ce (signoff --only timing on top-size-1),sf_top,signoff (timin
 top-size-2,6d92466 (make top-size: 3 cells resized and a slew repeater halfway along the scan link's route),sf_top,eco (size),+5.5 (plan and second session),0.0,+3.9,,0,,top_resize.rst
 top-signoff-8,a2a1da1 (top-size-2's database; stopped after its timing checks since the pending rows of slack and slew had no miss under them),sf_top,signoff (stopped),+5.3,0.0,+4.0,,,,top_resize.rst
 top-signoff-9,eccfaf3 (top-size-2's database),sf_top,signoff,+5.3,0.0,+4.0,0,0,8357.0,top_resize.rst
-top-size-3,uncommitted (make top-size's plan with a margin of 15 ps over 100 paths; plan only),sf_top,eco plan,,,,,,,top_resize.rst
+top-size-3,uncommitted (make top-size's plan with a margin of 15 ps over 100 paths; stopped after 1 h 50 min with fewer than 50 cells tried),sf_top,eco plan,,,,,,,top_resize.rst
 bank-eco-7,uncommitted variant eco_current (current ECO on the partition's routed database; route restarted past DRT-1231; 1 M2 marker left),sf_bank,eco,+17.6 (bank-timing-1),0.0,+0.3,,1,,bank_eco_rerun.rst
 bank-timing-1,uncommitted (signoff --only timing on bank-eco-7),sf_bank,signoff (timing only),+17.6,0.0,+0.3,,,,bank_eco_rerun.rst

@@ -376,4 +376,7 @@ not found. The route midpoint serves a net with one load, which is every
 slew miss so far; a net with several loads would take the path to the load
 named in the report. The sizing ECO does not time the paths that cross a
 partition's pins flat, so it cannot see the view's gap that makes flat
-timing fail.
+timing fail. A plan with a 15 ps margin over 100 paths (top-size-3), meant to
+cover that gap, was stopped after 1 h 50 min with fewer than 50 cells
+tried. The pass updates the timing for every size that it tries, and as
+written it does not scale to that many paths.
