@@ -102,13 +102,14 @@ north, over bank 1      M7     ``req0_*``, ``snp0_*``
 north, over bank 2      M7     ``req1_*``, ``snp1_*``
 south, under bank 5     M7     ``req2_*``, ``snp2_*``
 south, under bank 6     M7     ``req3_*``, ``snp3_*``
-west, southern half     M6     ``clk_mesh`` nearest the corner, ``clk_ring``,
-                               ``rst_mesh_n``, ``rst_ring_n``, ``ring_*``,
+west, southern half     M4,    ``clk_mesh`` nearest the corner, ``clk_ring``,
+                        M6     ``rst_mesh_n``, ``rst_ring_n``, ``ring_*``,
                                ``ring_node_id``, ``scan_*``
 east                           none
 ======================  =====  ================================================
 
-Banks 0 to 3 form the north row and banks 4 to 7 the south row, each from
+The west pins alternate between M4 and M6 in name order from the south end,
+with ``clk_mesh`` on M4. Banks 0 to 3 form the north row and banks 4 to 7 the south row, each from
 west to east. Each mesh stop should sit just outside the edge at its own
 ports, so that its wires to the block stay short.
 

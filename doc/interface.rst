@@ -210,10 +210,12 @@ Ordering is kept for each page by the bank's pending table:
   entry in the table is held until that flush's completion has arrived, and
   its decision leaves after that.
 * No flush passes an earlier request. A flush leaves only after the
-  completions of every earlier request to its page have arrived, the causing
-  request's own completion included. The causing request's own decision
-  leaves first. A bank may also hold a flush until the earlier requests of
-  its set have completed.
+  completions of every earlier request to its page have arrived. For a
+  downgrade, whose flush is of the causing request's own page, these include
+  the causing request's own completion. A victim flush is of another page and
+  need not wait for its cause. The causing request's own decision leaves
+  first. A bank may also hold a flush until the earlier requests of its set
+  have completed.
 
 The bank pipeline is in order. A request held at admission also holds the
 requests behind it in that bank.
@@ -230,8 +232,10 @@ requests for one bank, different ports    admission order between ports is free.
                                           follow the table in the order actually admitted
 requests for one set, different pages     admitted in order, one lookup in the set at a time,
                                           each seeing the previous one's result
-decisions of one set                      leave the block in admission order, with that
-                                          set's flushes between them
+decisions of one set                      leave the block in admission order. A flush
+                                          leaves after its cause's decision, and later
+                                          decisions of the set's other pages may pass it
+                                          while it waits
 decisions of one bank, different sets     order between sets is free
 decisions of different banks, one port    order between banks is free
 a completion and a new admission,         the completion is bad, and the admission takes a
@@ -264,7 +268,10 @@ its slot is left empty. If the node is idle the access starts. If the node is
 busy with an earlier access, the flit is turned into a response with the
 error bit set in the same slot. An access to an address that is not mapped,
 or that arrives while the mesh domain is in reset, is answered the same way.
-When an access ends, its response (the request's fields, ``response`` set,
+The ring side sees ``rst_mesh_n`` through a two-flop synchronizer, so an
+access that arrives within three ``clk_ring`` cycles after ``rst_mesh_n``
+falls may be taken instead, and is then answered with the error bit when it
+ends. When an access ends, its response (the request's fields, ``response`` set,
 and read data, or zero for a write) is sent in the first empty slot, and the
 node is idle again from the cycle in which that response leaves. Data is
 zero in every response with the error bit set.
@@ -352,6 +359,8 @@ Reset
 
 ``rst_mesh_n`` and ``rst_ring_n`` are asserted asynchronously and released
 through synchronizers. Both clocks must run while either reset is asserted.
+``clk_ring`` may stop while neither reset is asserted. The mesh side keeps
+working, and the ring node resumes when the clock runs again.
 
 ==============  ==============  ======================================================
 reset           minimum length  what it returns to idle
@@ -418,9 +427,11 @@ when no other request competes for its bank or its snoop port. Each port FIFO
 issues from its four oldest requests, the arriving one among them, and never
 passes an older request for the same bank, so a request queued behind at most
 three requests for a held bank is still decided within 8 cycles when its own
-bank and snoop port are free. A decision that finds another decision of its
-bank waiting in the spine's decision buffer waits behind it, which is
-contention for the bank's decision path, and takes one cycle more. A stream of requests with
+bank and snoop port are free. A held bank is one to which the spine has no
+input-queue credit. A decision that finds another decision of its
+bank waiting in the spine's decision buffer is buffered and takes one cycle
+more. It leaves after the waiting decision where both are of one set, and
+otherwise their order is free. A stream of requests with
 uniformly hashed pages from a working set that fits the filter, after the
 first touches, with completions returned 60 cycles after each decision
 leaves, is taken at 3.6 requests a cycle or more. A stream of first touches
@@ -458,6 +469,9 @@ port              dir  width  function
 
 Every output is driven from a register, and every input except ``scan_en``
 and ``scan_in`` is captured in a register before any decision is made on it.
+``rst_n`` also passes an input register. It must be low at one rising edge of
+``clk_mesh`` or more, and the outputs are defined from the next rising edge
+after the first one at which it is low.
 The spine starts with zero credits for the bank's 4-entry input queue. The
 bank returns 4 ``req_credit`` pulses once it has cleared its RAMs after
 ``rst_n``, and one for each request that leaves the queue. The bank starts
@@ -491,6 +505,8 @@ bits     ``dec_data``
 69:64    pending-table entry
 71:70    port
 =======  ===========================================
+
+A flush carries the fields of its snoop flit, with line zero.
 
 ``evt_pulse`` bits are high for one cycle for each event: 0 lookup, 1
 suppress, 2 suppress with shared only, 3 send to owner, 4 broadcast, 5 flush

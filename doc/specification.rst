@@ -95,9 +95,9 @@ up to three waiting requests for a held bank issues in the same cycle as into
 an empty FIFO. These bypasses, and those of the bank's output queue and the
 spine's decision buffer, are needed to meet the bound, and no further register
 can be added to the path. A decision that finds another decision of its bank in
-the spine's decision buffer waits behind it and leaves in cycle 9. That is
-contention for the bank's decision path, as when two requests meet at one
-bank.
+the spine's decision buffer is buffered and leaves in cycle 9. It leaves
+after the waiting decision where both are of one set, and otherwise their
+order is free.
 
 The first design had seven registers and left in cycle 7, with cycle 1 running
 from the port FIFO through the crossbar and up to 280 um of spine wire into
@@ -165,9 +165,11 @@ request from its admission in B1, or a flush from its creation in B4, until
 the mesh returns the flit's completion. The table matches an incoming request
 on the 30 page bits that the bank holds (tag and set), and the match and the
 hold that it drives settle in the same cycle. A pipelined match would let a
-request pass a flush. A flush is sent only when no earlier request entry of
-its set remains. The bank records those entries when the flush is created, a
-superset of the entries for its page that costs little waiting and needs no
+request pass a flush. A flush is sent only when the request entries that the
+bank recorded for it have completed. These are the request entries of its set
+that are in the table when the causing request is admitted, and for a
+downgrade also the causing request's own entry. That is a superset of the
+earlier entries for the flushed page, which costs little waiting and needs no
 page compare between entries. Since later requests for the page are held,
 every entry for the page is older than the flush, and the causing request's
 own decision leaves first. Request and flush entries both take the lowest

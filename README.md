@@ -19,9 +19,9 @@ The top of the third pass was built from synthesis against the signed-off partit
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold slack not negative | partition: setup +37.3 ps, hold +9.4 ps | bank-signoff-5 |
-| | | top: setup +5.3 ps, hold +4.0 ps; -13.6 ps after the resizing ECO, -45.7 ps after the ECO and -31.6 ps on the routed top before it | top-signoff-9 (eccfaf3), top-signoff-7, top-signoff-5, top-timing-3 |
-| clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above, shift mode at both levels | bank-signoff-5, top-signoff-9 |
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold slack not negative | partition: setup +37.3 ps, hold +9.4 ps (estimates) | bank-signoff-5 |
+| | | top: setup +5.3 ps, hold +4.0 ps (estimates); -13.6 ps after the resizing ECO, -45.7 ps after the ECO and -31.6 ps on the routed top before it | top-signoff-9 (eccfaf3), top-signoff-7, top-signoff-5, top-timing-3 |
+| clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above (estimates), shift mode at both levels | bank-signoff-5, top-signoff-9 |
 | uncertainty, port budgets | setup 30 ps, hold 8 ps; mesh 450 ps in and 400 ps out; ring 5 ns | held by the sign-off command's sdc check at both levels | bank-signoff-5, top-signoff-9 |
 | clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition alone 259.7 ps and 58.2 ps; through the hierarchy on the top 563.4 ps and 83.8 ps at SS (68.5 ps FF, 73.1 ps TT), against 581.2 ps and 100.4 ps before the ECO | bank-signoff-4, top-size-2 (make check-clock-top) |
 | port registers near their mean arrival | within 50 ps (sign-off's clocks check) | 32.7 ps SS, 39.4 ps TT, 43.7 ps FF | top-signoff-9 |
@@ -40,16 +40,16 @@ The top of the third pass was built from synthesis against the signed-off partit
 | four-state reset | no control output unknown after reset | pass | make check-reset in CI |
 | coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 in control | lines 100% at both levels, branches 99.2% (top) and 100%; mutants 28 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | top-signoff-9, bank-signoff-5 |
 | RC correlation | global-route wire delay within 10% median error of extraction | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more); top 29.9% over 55,676 nets (18.8%) | bank-route-4, top-route-3 (a0b3cdf, make check-rc-top) |
-| stage margins | drop to sign-off within each stage's margin | margins 0, 10 and 0 ps; partition -29.5, -26.1 and -37.6 ps; top -7.6, +6.0 and -3.6 ps, within every margin after the top's three ECOs | bank-signoff-5, top-signoff-9 (make check-margins), `runs/stage_margins.rst` |
+| stage margins | drop to sign-off within each stage's margin | margins 0, 10 and 0 ps; partition -29.5, -26.1 and -37.6 ps; top -7.6, +6.0 and -3.6 ps (estimates), within every margin after the top's three ECOs | bank-signoff-5, top-signoff-9 (make check-margins), `runs/stage_margins.rst` |
 | cells (plan) | about 26,000 a partition and 16,000 at the top | 26,399 and 48,781 after synthesis | bank-signoff-5, top-signoff-9 |
 
-`runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run at each level are in `runs/signoff.csv` (bank-signoff-5 and top-signoff-9).
+The SRAMs have only a typical timing view, so their delays take a 10% derate at every corner, and every slack, slack drop and flat-timing figure here rests on that view and is an estimate (Samphire-SF specification, Clocks and modes). `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run at each level are in `runs/signoff.csv` (bank-signoff-5 and top-signoff-9).
 
 ## Open items
 
 - The stage margins rest on one run at each level, so their spread is unknown. `make check-margins` passes at both levels, but at the top only because its three ECOs after the detailed route gained 36.9 ps on the extraction of the routed top; against that extraction its stages read 29 to 43 ps better, over every margin, and the top's own margins are not yet derived (`runs/stage_margins.rst`).
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
-- Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with hold of +4.0 ps or more (`runs/top_resize.rst`).
+- Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by an estimated 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at an estimated +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with an estimated hold of +4.0 ps or more (`runs/top_resize.rst`).
 - The partition's signed-off database comes from its ECO before the ECO set the don't-use list and estimated the nets that it changes, and it has no decaps (23,800 before its ECO) and one don't-use cell (a NOR2xp67). The current ECO, run on the partition's routed database in a variant of its own, needed the DRT-1231 restart that `make bank-eco` now has, and left one M2 marker at a tag RAM, setup +17.6 ps and hold +0.3 ps (bank-eco-7, `runs/bank_eco_rerun.rst`). A rebuild of the partition from this commit would give that database, not the signed-off one.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
