@@ -559,7 +559,11 @@ written from the kit's slow-corner Liberty of the LVT, RVT and SLVT libraries
 by a script of the flow (``flow/tech/cell_lists.py``). Each list only removes
 cells from what the kit offers, or names the cells that one step may use.
 SLVT cells are at most 35% of the cells at each level, and LVT cells are free.
-Hold buffers stay under 8% of the cell area.
+Hold buffers stay under 8% of the cell area. The project's check counts as
+hold cells every instance of a hold-buffer list cell in any flavour, which
+covers the delay cells that the flow's repair puts at capture pins, and every
+other cell that ``repair_timing`` names as a hold buffer, against the
+standard-cell area without fill, decap and taps.
 
 =============  =====  ==========================================================
 list           cells  contents and reason

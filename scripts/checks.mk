@@ -41,17 +41,21 @@ check-slvt-bank:
 check-slvt-top:
 	$(CHECK_OPENROAD) scripts/slvt_share.py $(CHECK_TOP_PLACED_ODB)
 
-check-hold-bank:
-	$(CHECK_OPENROAD) scripts/hold_buffer_share.py $(CHECK_BANK_ODB)
+# hold cells are counted by the hold-buffer list and by repair_timing's names
+CHECK_HOLD = $(CHECK_OPENROAD) scripts/hold_buffer_share.py --hold-cells $(TECH_DIR)/hold_buffers.txt
 
-check-hold-top:
-	$(CHECK_OPENROAD) scripts/hold_buffer_share.py $(CHECK_TOP_PLACED_ODB)
+check-hold-bank: tech
+	$(CHECK_HOLD) $(CHECK_BANK_ODB)
+
+check-hold-top: tech
+	$(CHECK_HOLD) $(CHECK_TOP_PLACED_ODB)
 
 check-slvt-fault:
 	$(call expect_failure,$(CHECK_OPENROAD) scripts/slvt_share.py $(CHECK_CASES)/slvt_over_limit.def,slvt_fault,SLVT SHARE)
 
-check-hold-fault:
-	$(call expect_failure,$(CHECK_OPENROAD) scripts/hold_buffer_share.py $(CHECK_CASES)/hold_buffers_over_limit.def,hold_fault,HOLD BUFFER SHARE)
+check-hold-fault: tech
+	$(call expect_failure,$(CHECK_HOLD) $(CHECK_CASES)/hold_buffers_over_limit.def,hold_fault,HOLD BUFFER SHARE)
+	$(call expect_failure,$(CHECK_HOLD) $(CHECK_CASES)/hold_cells_at_capture_pins.def,hold_capture_fault,HOLD BUFFER SHARE)
 
 # floorplan
 # The target sizes the core, so it is held on the placed partition. The tree, hold buffers and repair
