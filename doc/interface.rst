@@ -280,6 +280,12 @@ A response has the error bit set, and the access was not performed, when the
 address is not mapped, when the mesh domain is in reset at any time during
 the access, or when the node was busy.
 
+An access lasts from the ``clk_ring`` edge at which its request is taken to
+the edge at which its response is driven onto ``ring_out_data``. A mesh
+reset that begins before the fourth rising edge of ``clk_ring`` ahead of the
+edge that drives the response gives the error bit and zero data. One that
+begins later may go unreported.
+
 Registers
 ---------
 

@@ -156,11 +156,14 @@ module sf_top_ring_node
     end
   end
 
-  // a mesh reset seen during the access wins over its acknowledge
+  // a mesh reset seen while the node holds the access wins over its acknowledge
   always_ff @(posedge clock) begin
     if ((state == WAIT) && (mesh_reset_seen || acknowledge_seen)) begin
       response_error <= mesh_reset_seen;
       response_data <= (mesh_reset_seen || access_write) ? 32'b0 : access_read_data;
+    end else if (((state == DRAIN) || (state == RESPOND)) && mesh_reset_seen) begin
+      response_error <= 1'b1;
+      response_data <= 32'b0;
     end
   end
 

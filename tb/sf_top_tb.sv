@@ -265,8 +265,12 @@ module sf_top_tb;
   int ring_forwarded;
   int ring_busy_responses;
   bit ring_own_slot [int];
+  realtime ring_edge_time;
+  realtime ring_take_time [int];
+  realtime ring_response_time [int];
 
   always @(posedge clk_ring) begin
+    ring_edge_time = $realtime;
     if (!rst_ring_n) begin
       ring_edges_since_release = 0;
       ring_reset_edges++;
@@ -336,6 +340,7 @@ module sf_top_tb;
     if (access.id >= 0) begin
       ring_status[access.id] = flit[RING_ERROR_BIT] ? RING_ERROR : RING_OK;
       ring_read_data[access.id] = flit[31:0];
+      ring_response_time[access.id] = ring_edge_time;
     end
   endfunction
 
@@ -398,6 +403,9 @@ module sf_top_tb;
         end
         if (own_request) begin
           ring_open.push_back('{flit: previous.data, id: previous.id});
+          if (previous.id >= 0) begin
+            ring_take_time[previous.id] = ring_edge_time;
+          end
         end
         if (busy) begin
           if (previous.id >= 0) begin

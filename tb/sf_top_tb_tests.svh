@@ -1259,11 +1259,45 @@ task automatic test_ring();
   check_counters("after clearing under ring traffic", 1'b0, 0, 0);
 endtask
 
+// The access is sent at a clk_ring edge and taken at the next one, and rst_mesh_n falls delay_ns
+// after the first. The ring side sees the reset through a two-flop synchronizer, so the error bit
+// and zero data are required only of a reset that begins before the fourth edge ahead of the
+// edge that drives the response.
+task automatic mesh_reset_across_access(logic write, logic [15:0] address, logic [31:0] write_data, real delay_ns,
+                                        string what, output int status, output logic [31:0] read_data);
+  int id;
+  realtime reset_time;
+  realtime take_time;
+  realtime response_time;
+
+  @(posedge clk_ring);
+  ring_send(ring_flit(write, address, write ? write_data : 32'd0, RING_NODE), id);
+  #(delay_ns);
+  reset_time = $realtime;
+  mesh_reset(MESH_RESET_NS);
+  ring_wait(id, read_data, status);
+  if (!ring_take_time.exists(id) || !ring_response_time.exists(id)) begin
+    bench_fail($sformatf("%s: no take or response edge was seen for the access", what));
+    return;
+  end
+  take_time = ring_take_time[id];
+  response_time = ring_response_time[id];
+  if (reset_time < response_time - 4 * RING_PERIOD_NS && (status != RING_ERROR || read_data != 0)) begin
+    bench_fail($sformatf("%s: rst_mesh_n fell %0.2f ns after the take and %0.2f ns before the response's edge, answered with status %0d data %h",
+                         what, reset_time - take_time, response_time - reset_time, status, read_data));
+  end
+endtask
+
 task automatic test_reset_mesh();
+  // a step of 1.3 ns takes the reset through ten phases of clk_mesh
+  localparam real RESET_STEP_NS = 1.3;
   logic [31:0] data;
   int status;
   int id;
   int transfer_cycles;
+  realtime write_span;
+  realtime read_span;
+  real after_take;
   longint start;
   seen_t seen;
 
@@ -1322,19 +1356,57 @@ task automatic test_reset_mesh();
   // a mesh reset starting in each cycle of a transfer
   noise_enable = 1'b0;
   for (int k = 0; k <= transfer_cycles + 1; k++) begin
-    @(posedge clk_ring);
-    ring_send(ring_flit(1'b1, REG_ERROR_INJECT, 32'hff, RING_NODE), id);
-    repeat (k) @(posedge clk_ring);
-    #((k * 3) % 10);
-    mesh_reset(MESH_RESET_NS);
-    ring_wait(id, data, status);
-    if (k <= 1 && status != RING_ERROR) begin
-      bench_fail($sformatf("write with rst_mesh_n from ring cycle %0d answered with status %0d", k, status));
-    end
+    mesh_reset_across_access(1'b1, REG_ERROR_INJECT, 32'hff, k * RING_PERIOD_NS + (k * 3) % 10,
+                             $sformatf("write with rst_mesh_n from ring cycle %0d", k), status, data);
     wait_credits();
     wait_cycles(50);
     register_expect(REG_ERROR_INJECT, 0, $sformatf("write aborted by a mesh reset at ring cycle %0d", k));
   end
+
+  // spans of an undisturbed write and read, from the take to the response
+  ring_send(ring_flit(1'b1, REG_ERROR_INJECT, 32'h1, RING_NODE), id);
+  ring_wait(id, data, status);
+  if (status != RING_OK) begin
+    bench_fail($sformatf("undisturbed write answered with status %0d", status));
+  end
+  write_span = ring_response_time[id] - ring_take_time[id];
+  ring_send(ring_flit(1'b0, REG_ID, 0, RING_NODE), id);
+  ring_wait(id, data, status);
+  if (status != RING_OK || data != ID_VALUE) begin
+    bench_fail($sformatf("undisturbed read answered with status %0d data %h", status, data));
+  end
+  read_span = ring_response_time[id] - ring_take_time[id];
+  mesh_reset(MESH_RESET_NS);
+  wait_credits();
+
+  // a mesh reset falling at steps finer than a ring cycle across a whole write
+  for (int step = 0; (step - 0.5) * RESET_STEP_NS < write_span; step++) begin
+    after_take = (step + 0.5) * RESET_STEP_NS;
+    mesh_reset_across_access(1'b1, REG_ERROR_INJECT, 32'h1, RING_PERIOD_NS + after_take,
+                             $sformatf("write with rst_mesh_n %0.2f ns after the take", after_take), status, data);
+    wait_credits();
+
+    // The reset clears ERROR_INJECT, so a write performed before it leaves no trace. The read-back
+    // shows only a write performed after the reset.
+    register_read(REG_ERROR_INJECT, data);
+    if (status == RING_ERROR ? data != 0 : (data != 0 && data != 32'h1)) begin
+      bench_fail($sformatf("write with rst_mesh_n %0.2f ns after the take answered with status %0d, then read %h",
+                           after_take, status, data));
+    end
+  end
+
+  // and across a whole read
+  for (int step = 0; (step - 0.5) * RESET_STEP_NS < read_span; step++) begin
+    after_take = (step + 0.5) * RESET_STEP_NS;
+    mesh_reset_across_access(1'b0, REG_ID, 0, RING_PERIOD_NS + after_take,
+                             $sformatf("read with rst_mesh_n %0.2f ns after the take", after_take), status, data);
+    if (status == RING_OK && data != ID_VALUE) begin
+      bench_fail($sformatf("read with rst_mesh_n %0.2f ns after the take returned %h without the error bit",
+                           after_take, data));
+    end
+    wait_credits();
+  end
+  register_expect(REG_ID, ID_VALUE, "ID after the reset steps");
 
   // normal operation afterwards
   noise_enable = 1'b1;
