@@ -91,3 +91,9 @@ top-signoff-9,eccfaf3 (top-size-2's database),sf_top,signoff,+5.3,0.0,+4.0,0,0,8
 top-size-3,uncommitted (make top-size's plan with a margin of 15 ps over 100 paths; stopped after 1 h 50 min with fewer than 50 cells tried),sf_top,eco plan,,,,,,,top_resize.rst
 bank-eco-7,uncommitted variant eco_current (current ECO on the partition's routed database; route restarted past DRT-1231; 1 M2 marker left),sf_bank,eco,+17.6 (bank-timing-1),0.0,+0.3,,1,,bank_eco_rerun.rst
 bank-timing-1,uncommitted (signoff --only timing on bank-eco-7),sf_bank,signoff (timing only),+17.6,0.0,+0.3,,,,bank_eco_rerun.rst
+bank-place-8,8395ad7 (rebuild from a clean build folder),sf_bank,place,+7.8,0,,,,,bank_rebuild.rst
+bank-cts-5,8395ad7,sf_bank,cts,+11.2,0,,,,,bank_rebuild.rst
+bank-grt-5,8395ad7,sf_bank,global route,-0.3,,,0,,,bank_rebuild.rst
+bank-timing-2,8395ad7 (signoff --only timing on the routed partition),sf_bank,signoff (timing only),+13.8,0.0,-0.3,,,,bank_rebuild.rst
+bank-eco-8,8395ad7 (route restarted once on DRT-1231 at a second scan pin),sf_bank,eco,,,,,0,,bank_rebuild.rst
+bank-signoff-6,8395ad7 (bank-eco-8's database),sf_bank,signoff,+37.5,0,+9.6,0,0,4791.4,bank_rebuild.rst
