@@ -75,9 +75,32 @@ delays could move that window out of the sweep's reach, while the two wider
 windows would still be hit. Resets within the allowance are checked only for
 a consistent read-back.
 
+Layout
+------
+
+``make top-size`` from 6efead4, against the rebuilt partition's views
+(bank-eco-8), synthesized, placed and routed the top with the mended ring
+node to no router violation (top-route-4). The sign-off command's timing
+checks on that database (top-timing-8) fail as the earlier RTL's routed top
+did before its ECOs.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.039275 ns (at least 0), u_bank4/dec_valid to g_snoop[2].u_snoop/snoop_data[31]$_DFF_P_/D; 89 of 17442 endpoints miss, by 0.7723 ns in all
+   fail hold/func/FF: -0.002581 ns (at least 0), g_snoop[2].u_snoop/snoop_data[76]$_DFF_P_/QN to g_snoop[2].u_snoop/snoop_data[1]$_DFF_P_/SI; 3 of 17411 endpoints miss
+
+The top's ECO (top-eco-6) then stopped in its setup repair.
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 44 GRT-0703
+
 Not run
 -------
 
-The ring node's change has no layout yet. The signed-off top (top-size-2)
-was built from the earlier ring node, and no database of this RTL has been
-synthesized, placed or signed off.
+The cause of GRT-0703 in the first ECO pass was not traced; the earlier
+RTL's top met it only in second passes (``runs/top_eco.rst``). The resizing
+and sizing ECOs, the top's full sign-off, flat timing, the clock through the
+hierarchy, scan shift and the hand-off views were not run on the mended
+RTL, so the top is not signed off at this RTL.

@@ -97,3 +97,6 @@ bank-grt-5,8395ad7,sf_bank,global route,-0.3,,,0,,,bank_rebuild.rst
 bank-timing-2,8395ad7 (signoff --only timing on the routed partition),sf_bank,signoff (timing only),+13.8,0.0,-0.3,,,,bank_rebuild.rst
 bank-eco-8,8395ad7 (route restarted once on DRT-1231 at a second scan pin),sf_bank,eco,,,,,0,,bank_rebuild.rst
 bank-signoff-6,8395ad7 (bank-eco-8's database),sf_bank,signoff,+37.5,0,+9.6,0,0,4791.4,bank_rebuild.rst
+top-route-4,6efead4 (ring node mended; against bank-eco-8's views),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
+top-timing-8,6efead4 (signoff --only timing on top-route-4),sf_top,signoff (timing only),-39.3,,-2.6,,,,ring_reset_response.rst
+top-eco-6,6efead4 (ECO of top-route-4; stopped in setup repair by GRT-0703),sf_top,eco (stopped),,,,,,,ring_reset_response.rst
