@@ -68,15 +68,14 @@ top-base-timing: top-finish
 
 # Hold is repaired to 5 ps, since the third ECO's session read +3.1 ps where sign-off then read -2.8 ps
 # on a scan input.
+TOP_ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
+	ECO_SETUP_MARGIN=10 ECO_SETUP_ITERATIONS=100 ECO_SKIP_BUFFER_REMOVAL=1 ECO_HOLD_MARGIN=5 \
+	ECO_ROUTE_ITERATIONS=20 ECO_CLOCK_TCL=$(CURDIR)/flow/sf_top/clock_eco.tcl
+
 top-eco: top-base-timing
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ECO_THREADS) OMP_NUM_THREADS=$(TOP_ECO_THREADS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) \
-	  ECO_SETUP_MARGIN=10 ECO_SETUP_ITERATIONS=100 ECO_HOLD_MARGIN=5 ECO_ROUTE_ITERATIONS=20 \
-	  ECO_CLOCK_TCL=$(CURDIR)/flow/sf_top/clock_eco.tcl
-	$(TOP_ECO_ORFS) do-finish
-	$(TOP_ECO_ORFS) do-gds
+	$(call eco_route_retries,$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ECO_THREADS) OMP_NUM_THREADS=$(TOP_ECO_THREADS),$(TOP_ECO_RUN),$(TOP_ECO_RESULTS)/access_pins.txt,flow/sf_top/eco_access_pins.txt)
 
 # The resizing ECO repairs setup and slew again from sign-off's extraction of the ECO's database,
 # written as the variant resize. Its first session plans new sizes and repeaters with no route kept up

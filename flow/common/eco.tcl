@@ -41,6 +41,11 @@ set setup_options {}
 if { [info exists ::env(ECO_SETUP_ITERATIONS)] } {
   lappend setup_options -max_iterations $::env(ECO_SETUP_ITERATIONS)
 }
+# A buffer that the repair removes has its two nets' routes merged by the incremental global route,
+# which ends in GRT-0703 when the removed buffer's pin is not at a segment end of the kept route.
+if { [info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] } {
+  lappend setup_options -skip_buffer_removal
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options -verbose
 unset_dont_use $hold_buffers
 # A hold repair of the whole design put a 128 to 144 ps delay cell ahead of req_valid's whole fanout,
