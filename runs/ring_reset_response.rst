@@ -96,11 +96,80 @@ The top's ECO (top-eco-6) then stopped in its setup repair.
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
    Error: eco.tcl, 44 GRT-0703
 
+ECO
+---
+
+GRT-0703 is raised where the incremental global route merges the routes of
+two nets into one, which it does when ``repair_timing`` removes a buffer. The
+kept route must then reach the removed buffer's pin at a segment end, and it
+did not. In top-eco-6 the repair's column of removed buffers had just reached
+3, at iteration 156, before the error after iteration 158. None of the
+earlier RTL's second-pass attempts in ``runs/top_eco.rst`` had kept the
+repair from removing buffers.
+
+The top's ECO now runs its setup repair with ``-skip_buffer_removal``
+(``ECO_SKIP_BUFFER_REMOVAL``, set for the top only, commit e78e7f3). On
+top-route-4's database the repair then ran to its end (top-eco-7, 10
+threads). Its figures, from the session's log:
+
+==================================  =========================================
+step                                result
+==================================  =========================================
+design repair                       77 slew violations, 4 cells resized and
+                                    63 buffers in 73 nets
+setup repair                        -39.3 ps to -9.5 ps, 12 endpoints left,
+                                    0 buffers removed, 346 cells resized
+                                    (23 larger, 323 by threshold voltage),
+                                    11 buffers, 43 pin swaps
+hold repair, functional mode        -2.6 ps to +5.3 ps with 27 hold buffers
+hold repair, shift mode             no violation
+clock edits                         2 single-register leaf buffers removed,
+                                    1 leaf split
+nets rerouted                       310, with 447 cells changed and 6,577
+                                    nets beside them taken up
+==================================  =========================================
+
+Its detailed route then stopped at the scan input of an unchanged register,
+and a second session at another. Both pins now seed the top's access-pin
+list (``flow/sf_top/eco_access_pins.txt``), and ``make top-eco`` retries its
+route through the same make function as the partition's ECO.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_completion_router/bank_entry\[12\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin g_port\[1\].u_input/request_fields\[12\]$_DFF_P_/SE does not have access point
+
+The third session's outcome is unknown, because the build folder was lost
+with the machine while it ran.
+
+Rebuild
+-------
+
+From an empty build folder, ``make top-size`` at e78e7f3 rebuilt the
+partition (bank-eco-9). Its ECO routed without a retry. The ECO session read
+setup +13.8 ps before its repair, as sign-off's timing checks did on
+bank-eco-8's routed database (bank-timing-2), and ``make check-hold-bank``
+counts 4,114 hold cells at 6.26% of the cell area, as on bank-eco-8. No
+other figure was compared, and the partition's sign-off was not run again. The top was then placed
+(top-place-15, setup -4.7 ps) and its tree stage built (top-cts-11, 2 h 33
+min on 6 threads).
+
+.. code-block:: text
+
+   worst slack max -105.6
+   worst slack min -47.2
+   [INFO RSZ-0051] Resized 1066 instances: 325 up, 0 up match, 0 down, 741 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO FLW-0970] 15 delay cells at capture pins, 0 taken out for setup, 0 capture pins still within the margin
+   [INFO RSZ-0046] Found 1239 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1457 hold buffers.
+   worst slack max -7.4
+   worst slack min 10.0
+
 Not run
 -------
 
-The cause of GRT-0703 in the first ECO pass was not traced; the earlier
-RTL's top met it only in second passes (``runs/top_eco.rst``). The resizing
-and sizing ECOs, the top's full sign-off, flat timing, the clock through the
+The top's global and detailed route of this rebuild, its ECOs, its full
+sign-off, flat timing, the clock through the
 hierarchy, scan shift and the hand-off views were not run on the mended
 RTL, so the top is not signed off at this RTL.

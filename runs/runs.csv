@@ -100,3 +100,7 @@ bank-signoff-6,8395ad7 (bank-eco-8's database),sf_bank,signoff,+37.5,0,+9.6,0,0,
 top-route-4,6efead4 (ring node mended; against bank-eco-8's views),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
 top-timing-8,6efead4 (signoff --only timing on top-route-4),sf_top,signoff (timing only),-39.3,,-2.6,,,,ring_reset_response.rst
 top-eco-6,6efead4 (ECO of top-route-4; stopped in setup repair by GRT-0703),sf_top,eco (stopped),,,,,,,ring_reset_response.rst
+top-eco-7,uncommitted as e78e7f3 (ECO of top-route-4 with the setup repair's buffer removal off; route stopped with DRT-1231 at two scan inputs in two sessions; third session lost with the build folder),sf_top,eco (stopped),-9.5 (session),,+5.3 (session),,,,ring_reset_response.rst
+bank-eco-9,e78e7f3 (rebuild from an empty build folder; route passed without a retry; hold cells 4114 at 6.26% as bank-eco-8),sf_bank,eco,,,,,,,ring_reset_response.rst
+top-place-15,e78e7f3 (rebuild against bank-eco-9's views),sf_top,place,-4.7,,,,,,ring_reset_response.rst
+top-cts-11,e78e7f3,sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
