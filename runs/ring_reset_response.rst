@@ -166,10 +166,14 @@ min on 6 threads).
    worst slack max -7.4
    worst slack min 10.0
 
+Its global route (top-grt-6, 1 h on 6 threads) ended with no overflow.
+Setup read -51.0 ps and hold -40.6 ps before the stage's repair, and -4.3 ps
+and +5.1 ps after it, with 178 cells resized and 28 hold buffers. Detailed
+routing had started when the session ended, and its database was not kept.
+
 Not run
 -------
 
-The top's global and detailed route of this rebuild, its ECOs, its full
-sign-off, flat timing, the clock through the
+The top's detailed route of this rebuild, its ECOs, its full sign-off, flat timing, the clock through the
 hierarchy, scan shift and the hand-off views were not run on the mended
 RTL, so the top is not signed off at this RTL.

@@ -104,3 +104,4 @@ top-eco-7,uncommitted as e78e7f3 (ECO of top-route-4 with the setup repair's buf
 bank-eco-9,e78e7f3 (rebuild from an empty build folder; route passed without a retry; hold cells 4114 at 6.26% as bank-eco-8),sf_bank,eco,,,,,,,ring_reset_response.rst
 top-place-15,e78e7f3 (rebuild against bank-eco-9's views),sf_top,place,-4.7,,,,,,ring_reset_response.rst
 top-cts-11,e78e7f3,sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
+top-grt-6,e78e7f3 (setup repair bounded to 150 iterations; detailed route started and stopped with the session),sf_top,global route,-51.0 (-4.3 after repair),,-40.6 (+5.1 after repair),0,,,ring_reset_response.rst

@@ -50,7 +50,7 @@ Every figure of the top in this table is of top-size-2, built from the ring node
 - The stage margins rest on one run at each level, so their spread is unknown. `make check-margins` passes at both levels, but at the top only because its three ECOs after the detailed route gained 36.9 ps on the extraction of the routed top; against that extraction its stages read 29 to 43 ps better, over every margin, and the top's own margins are not yet derived (`runs/stage_margins.rst`).
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
 - Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by an estimated 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at an estimated +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with an estimated hold of +4.0 ps or more (`runs/top_resize.rst`).
-- The top has not been laid out from the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. A `make top-size` from 6efead4 against bank-eco-8 routed the top to no violation (top-route-4, setup -39.3 ps and hold -2.6 ps before its ECOs, estimates). Its ECO stopped with GRT-0703 when the setup repair removed a buffer (top-eco-6). With buffer removal off (e78e7f3) the repair ran to its end, -9.5 ps in the session, and the route then stopped with DRT-1231 at two scan inputs, which now seed the ECO's retries (top-eco-7). The build folder was then lost, and the rebuild from e78e7f3 reached the top's tree stage (top-cts-11) and its global route (`runs/ring_reset_response.rst`). The ECOs, the top's sign-off and the project's checks on the top remain to be run.
+- The top has not been laid out from the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. A `make top-size` from 6efead4 against bank-eco-8 routed the top to no violation (top-route-4, setup -39.3 ps and hold -2.6 ps before its ECOs, estimates). Its ECO stopped with GRT-0703 when the setup repair removed a buffer (top-eco-6). With buffer removal off (e78e7f3) the repair ran to its end, -9.5 ps in the session, and the route then stopped with DRT-1231 at two scan inputs, which now seed the ECO's retries (top-eco-7). The build folder was then lost, and the rebuild from e78e7f3 reached the top's global route with no overflow (top-grt-6, setup -4.3 ps and hold +5.1 ps after its repair, estimates, `runs/ring_reset_response.rst`). The detailed route of this rebuild, the ECOs, the top's sign-off and the project's checks on the top remain to be run.
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
 - The release is not made. A `make signoff` from a clean checkout runs every stage of both levels, both sign-off runs and the project's checks one after another. The stage times of this project's runs add up to about 17 hours, which is longer than one working session, so the run has not been made.
