@@ -83,7 +83,9 @@ top-eco: top-base-timing
 # +10 ps where sign-off read -45.7 ps (top-signoff-5), and a second ECO that repaired on the
 # incremental route ended in GRT-0703 four times.
 TOP_RESIZE_SPEF = build/signoff/sf_top.eco_timing/parasitics
-TOP_RESIZE_THREADS ?= 6
+# Their incremental routes take most of the two later ECOs' time, so they run on 12 threads, at a
+# fixed count.
+TOP_RESIZE_THREADS ?= 12
 TOP_RESIZE_PINS = $(TOP_RESIZE_RESULTS)/access_pins.txt
 TOP_ACCESS_PINS = flow/sf_top/resize_access_pins.txt
 TOP_ECO_ROUTE = RUN_SCRIPT=$(CURDIR)/flow/common/resize.tcl RUN_LOG_NAME_STEM=5_resize ECO_ROUTE_ITERATIONS=20
@@ -117,7 +119,7 @@ top-resize-timing: top-resize
 top-size: top-resize-timing
 	mkdir -p $(TOP_FINAL_RESULTS)
 	$(TOP_SIZE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size_plan.tcl RUN_LOG_NAME_STEM=5_size_plan \
-	  ECO_SETUP_MARGIN=5 ECO_SIZING_PATHS=20 ECO_ESTIMATE_TOLERANCE=1 ECO_REPEATER_MOVE=5
+	  ECO_SETUP_MARGIN=5 ECO_SIZING_PATHS=20 ECO_ESTIMATE_TOLERANCE=1 ECO_REPEATER=BUFx6f_ASAP7_75t_SL ECO_REPEATER_MOVE=5
 	$(call eco_route_retries,$(TOP_SIZE_ORFS),$(TOP_ECO_ROUTE),$(TOP_SIZE_PINS),$(TOP_ACCESS_PINS))
 
 top-image: top-size

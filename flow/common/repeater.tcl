@@ -28,9 +28,33 @@ proc pin_centre { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
+proc input_port { net } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      return $bterm
+    }
+  }
+  return ""
+}
+proc driver_centre { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    set driver [input_port $net]
+  }
+  return [pin_centre $driver]
+}
+
+# A wire from an input port gets the plan's repeater cell, and any other wire a copy of its driver.
+proc repeater_master { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return $::env(ECO_REPEATER)
+  }
+  return [[[$driver getInst] getMaster] getName]
+}
 proc add_repeater { name master net loads } {
   set block [ord::get_db_block]
-  lassign [pin_centre [$net getFirstOutput]] driver_x driver_y
+  lassign [driver_centre $net] driver_x driver_y
   set load_x 0
   set load_y 0
   foreach load $loads {
@@ -115,7 +139,7 @@ proc nearest_point { graph x y } {
 # runs round it in a channel, where the straight line from driver to load has no row.
 proc route_midpoint { net load } {
   set graph [route_graph $net]
-  set start [nearest_point $graph {*}[pin_centre [$net getFirstOutput]]]
+  set start [nearest_point $graph {*}[driver_centre $net]]
   set end [nearest_point $graph {*}[pin_centre $load]]
   set distance [dict create $start 0]
   set from [dict create]
@@ -167,7 +191,7 @@ proc nearest_row_point { x y } {
   return $best
 }
 
-# the loads that extraction reads over the slew limit, each on a net that a buffer drives
+# the loads that extraction reads over the slew limit, each on a net that a buffer or an input port drives
 proc slew_loads { } {
   set block [ord::get_db_block]
   with_output_to_variable slew_report { report_check_types -max_slew -violators }
@@ -182,8 +206,9 @@ proc slew_loads { } {
     }
     set load [$load_inst findITerm $term]
     set driver [[$load getNet] getFirstOutput]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      utl::error FLW 979 "net [[$load getNet] getName] over the slew limit is not driven by a buffer"
+    if { $driver == "NULL" ? [input_port [$load getNet]] == ""
+                           : ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      utl::error FLW 979 "net [[$load getNet] getName] over the slew limit is driven neither by a buffer nor by an input port"
     }
     lappend loads $load
   }

@@ -45,9 +45,8 @@ set repeaters 0
 set planned_repeaters [dict create]
 foreach load [slew_loads] {
   set net [$load getNet]
-  set driver [$net getFirstOutput]
   incr repeaters
-  set repeater [add_repeater "slew_repeater_$repeaters" [[[$driver getInst] getMaster] getName] $net [list $load]]
+  set repeater [add_repeater "slew_repeater_$repeaters" [repeater_master $net] $net [list $load]]
   if { $repeater != "" } {
     dict set planned_repeaters $repeater [$repeater getLocation]
     utl::info FLW 980 "slew_repeater_$repeaters along [$net getName] for [[$load getInst] getName]/[[$load getMTerm] getName]"

@@ -131,8 +131,7 @@ foreach load [slew_loads] {
   lassign [route_midpoint $net $load] x y length
   set location [nearest_row_point $x $y]
   incr repeaters
-  set master [[[[$net getFirstOutput] getInst] getMaster] getName]
-  set repeater [place_repeater "slew_repeater_$repeaters" $master $net [list $load] $location]
+  set repeater [place_repeater "slew_repeater_$repeaters" [repeater_master $net] $net [list $load] $location]
   dict set planned_repeaters $repeater $location
   utl::info FLW 989 "slew_repeater_$repeaters at ($location) for [[$load getInst] getName]/[[$load getMTerm] getName],\
     halfway along [expr { $length / 1000.0 }] um of route at ($x $y)"
