@@ -168,12 +168,106 @@ min on 6 threads).
 
 Its global route (top-grt-6, 1 h on 6 threads) ended with no overflow.
 Setup read -51.0 ps and hold -40.6 ps before the stage's repair, and -4.3 ps
-and +5.1 ps after it, with 178 cells resized and 28 hold buffers. Detailed
-routing had started when the session ended, and its database was not kept.
+and +5.1 ps after it, with 178 cells resized and 28 hold buffers. The next
+session found the build folder intact and went on from the global route. The
+detailed route (top-route-5, 12 threads) reached no violation after 21
+iterations in 1 h 11 min, and the sign-off command's timing checks on it
+(top-timing-9) read the worst setup and hold slack, their endpoints and the
+setup TNS of top-timing-8 again to the femtosecond. The slew figures of
+top-timing-8 were not kept, so they were not compared.
+
+ECO of the rebuild
+------------------
+
+``make top-eco`` on top-route-5 repeated top-eco-7's repair line for line
+(-39.3 to -9.5 ps in the session, 346 cells resized, 11 buffers, 27 hold
+buffers, 447 cells changed). With the two pins of top-eco-7 cleared before
+the route, its first session passed their places and stopped in the second
+iteration at a third pin, the scan input of a decision buffer's register.
+The retry added that pin and routed to no violation after 18 iterations
+(top-eco-8). The three pins now seed the list, so that a rebuild routes in
+its first session.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3570.
+   [ERROR DRT-1231] Pin g_decision\[5\].u_buffer/g_slot\[1\].fields_held\[34\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0965] 215 nets within 3 um of g_decision\[5\].u_buffer/g_slot\[1\].fields_held\[34\]$_DFF_P_ taken again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off command's timing checks on the ECO's database (top-timing-10):
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst input190/A 0.3383 ns (at most 0.32)
+   fail setup/func/SS: -0.017291 ns (at least 0), u_bank0/dec_valid to g_snoop[0].u_snoop/snoop_data[69]$_DFF_P_/D; 15 of 17442 endpoints miss, by 0.1006 ns in all
+
+==========================  ===================  ===================
+figure                      top-timing-9         top-timing-10
+                            (routed top)         (after the ECO)
+==========================  ===================  ===================
+setup, func SS              -39.3 ps, 89 ends    -17.3 ps, 15 ends
+setup TNS, func SS          -772.3 ps            -100.6 ps
+hold, func FF               -2.6 ps, 3 ends      +3.9 ps
+slew pins over, SS          21 (381.8 ps)        1 (338.3 ps)
+==========================  ===================  ===================
+
+The earlier RTL's ECO had left -45.7 ps and one slew pin (top-signoff-5).
+The resizing and sizing ECOs, which follow in ``make top-size``, exist to
+close what remains.
+
+Port register skew
+------------------
+
+The clocks check of both timing runs fails on the port registers, which no
+later ECO changes.
+
+.. code-block:: text
+
+   top-timing-9:  fail port_skew/func/SS/clk_mesh: 0.064241 ns (at most 0.05), g_snoop[2].u_snoop/snoop_data[1]$_DFF_P_/CLK at 0.5584, mean 0.4941; 5 of 632 port registers over
+   top-timing-10: fail port_skew/func/SS/clk_mesh: 0.06492 ns (at most 0.05), g_snoop[2].u_snoop/snoop_data[1]$_DFF_P_/CLK at 0.5593, mean 0.4943; 3 of 632 port registers over
+   top-timing-10: fail port_skew/func/FF/clk_mesh: 0.067389 ns (at most 0.05), g_snoop[2].u_snoop/snoop_data[1]$_DFF_P_/CLK at 0.4154, mean 0.348; 3 of 632 port registers over
+
+The late registers hang on the south edge branch of ``clock_spine_0_1_1``.
+Its buffer in the spine, ``clock_spine_0_1_1_south``, drives one wire to
+the edge buffer 135 um south, at the die's south edge. The router took that
+wire over 244 um, 135 um of it on M7 and 97 um on M6, and it loads the
+spine buffer with 50.3 fF. The wire and the edge buffer take 114.6 ps at SS,
+where the south branch of ``clock_spine_1_0_0``, 100 um of M7 to an edge
+buffer in a channel, takes 38.6 ps. The tree stage brought every edge
+branch to the latest branch's mean arrival with delay buffers at its input,
+reading the wires by the placement estimate, and this branch got five
+(``clock_branch_delay_25`` to ``_105``, 100.7 ps at SS), which drive
+nothing else. The route's detour is not in that estimate, so the branch now arrives
+late. The fix is to rebalance the edge branches in the ECO's clock step on
+sign-off's extraction, taking delay buffers out of a late branch's input.
+That step is not yet written, and the ECO must then run again.
+
+Resizing ECO
+------------
+
+The resizing plan on top-eco-8 (top-resize-7) stopped at its slew step.
+
+.. code-block:: text
+
+   [ERROR FLW-0979] net req2_data[35] over the slew limit is not driven by a buffer
+
+The one slew pin left by the ECO is the input buffer of a south mesh port,
+``input190/A`` at 338.3 ps, on the wire from the port pin across a
+partition. The plan's slew repeater copied the wire's driver, and a port
+has none. A wire from an input port now gets the plan's repeater cell
+(``BUFx6f_ASAP7_75t_SL``), in the resizing and the sizing plans. The plan
+then ran on (top-resize-8, 12 threads), and found no row between 30% and
+70% of the straight line, so it placed no repeater there. The sizing plan
+places its slew repeaters in the row nearest the midpoint of the routed
+wire, so that pin is left to it.
 
 Not run
 -------
 
-The top's detailed route of this rebuild, its ECOs, its full sign-off, flat timing, the clock through the
-hierarchy, scan shift and the hand-off views were not run on the mended
-RTL, so the top is not signed off at this RTL.
+The resizing ECO of top-eco-8 had not finished when the session ended, and
+its route, the sizing ECO, the top's full sign-off, flat timing, the clock
+through the hierarchy, scan shift, the hold-cell count and the hand-off
+views were not run on the mended RTL, so the top is not signed off at this
+RTL. The port register skew above will fail the full sign-off until the
+ECO's clock step rebalances the edge branches.

@@ -105,3 +105,9 @@ bank-eco-9,e78e7f3 (rebuild from an empty build folder; route passed without a r
 top-place-15,e78e7f3 (rebuild against bank-eco-9's views),sf_top,place,-4.7,,,,,,ring_reset_response.rst
 top-cts-11,e78e7f3,sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
 top-grt-6,e78e7f3 (setup repair bounded to 150 iterations; detailed route started and stopped with the session),sf_top,global route,-51.0 (-4.3 after repair),,-40.6 (+5.1 after repair),0,,,ring_reset_response.rst
+top-route-5,e78e7f3 (detailed route of the rebuild; no violation after 21 iterations in 1 h 11 min on 12 threads),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
+top-timing-9,e78e7f3 (signoff --only timing on top-route-5; worst slacks, their endpoints and TNS equal to top-timing-8),sf_top,signoff (timing only),-39.3,-772.3,-2.6,,,,ring_reset_response.rst
+top-eco-8,e78e7f3 (ECO of top-route-5; first route session stopped with DRT-1231 at a third scan input; retry with it cleared routed to no violation after 18 iterations),sf_top,eco,-9.5 (session),,+5.3 (session),,0,,ring_reset_response.rst
+top-timing-10,e78e7f3 (signoff --only timing on top-eco-8; 1 slew pin over at 338.3 ps),sf_top,signoff (timing only),-17.3,-100.6,+3.9,,,,ring_reset_response.rst
+top-resize-7,e78e7f3 (resizing plan on top-eco-8; stopped at its slew step with FLW-0979 on the wire from input port req2_data[35]),sf_top,resize (stopped),-17.3 (session),,,,,,ring_reset_response.rst
+top-resize-8,3e4d2a0 (resizing plan with repeaters for input-port wires; 12 threads; not finished when the session ended),sf_top,resize (not finished),,,,,,,ring_reset_response.rst

@@ -50,7 +50,7 @@ Every figure of the top in this table is of top-size-2, built from the ring node
 - The stage margins rest on one run at each level, so their spread is unknown. `make check-margins` passes at both levels, but at the top only because its three ECOs after the detailed route gained 36.9 ps on the extraction of the routed top; against that extraction its stages read 29 to 43 ps better, over every margin, and the top's own margins are not yet derived (`runs/stage_margins.rst`).
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
 - Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by an estimated 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at an estimated +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with an estimated hold of +4.0 ps or more (`runs/top_resize.rst`).
-- The top has not been laid out from the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. A `make top-size` from 6efead4 against bank-eco-8 routed the top to no violation (top-route-4, setup -39.3 ps and hold -2.6 ps before its ECOs, estimates). Its ECO stopped with GRT-0703 when the setup repair removed a buffer (top-eco-6). With buffer removal off (e78e7f3) the repair ran to its end, -9.5 ps in the session, and the route then stopped with DRT-1231 at two scan inputs, which now seed the ECO's retries (top-eco-7). The build folder was then lost, and the rebuild from e78e7f3 reached the top's global route with no overflow (top-grt-6, setup -4.3 ps and hold +5.1 ps after its repair, estimates, `runs/ring_reset_response.rst`). The detailed route of this rebuild, the ECOs, the top's sign-off and the project's checks on the top remain to be run.
+- The top has not been signed off with the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. Rebuilt from e78e7f3, the top routed to no violation (top-route-5, setup -39.3 ps and hold -2.6 ps, estimates). Its ECO (top-eco-8) routed after one retry at a third pin without access, which now seeds the list, and left setup -17.3 ps on 15 endpoints, hold +3.9 ps and one slew pin at 338.3 ps, on the wire from input port `req2_data[35]` (top-timing-10, estimates). The resizing plan then stopped on that wire, since its repeater copied a driver that a port lacks, and a port's wire now gets the plan's repeater cell. Both timing runs also fail the clocks check: three port registers on the south edge branch of `clock_spine_0_1_1` arrive 65 ps after the port registers' mean (limit 50 ps), because the router took that branch's wire over 244 um for 135 um, and the five delay buffers that the tree stage gave the branch were sized by the placement estimate. The ECO's clock step does not yet rebalance edge branches on the extraction, so the ECO, the resizing and sizing ECOs, the top's sign-off and the project's checks on the top remain to be run (`runs/ring_reset_response.rst`).
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
 - The release is not made. A `make signoff` from a clean checkout runs every stage of both levels, both sign-off runs and the project's checks one after another. The stage times of this project's runs add up to about 17 hours, which is longer than one working session, so the run has not been made.
@@ -67,7 +67,7 @@ The project needs these tools, all on the machine's image: the `signoff` command
 | `make model` | the two Murphi protocol models (outside CI, about two minutes) |
 | `make bank-place`, `make bank-finish`, `make bank-eco` | the partition through placement, to GDS, and the ECO on sign-off's extraction |
 | `make bank-abstract` | the partition's LEF and timing views for the top, one session a corner, from the database after the ECO, which every stage of the top reads |
-| `make top-place`, `make top-grt`, `make top-finish`, `make top-eco`, `make top-resize`, `make top-size` | the top through placement, through global route, to GDS (detailed route on 12 threads, the other stages on 6), the ECO on sign-off's extraction (10 threads), the resizing ECO on the extraction of the ECO's database, and the sizing ECO on the extraction of the resizing ECO's database (6 threads), whose database is the top's final one |
+| `make top-place`, `make top-grt`, `make top-finish`, `make top-eco`, `make top-resize`, `make top-size` | the top through placement, through global route, to GDS (detailed route on 12 threads, the other stages on 6), the ECO on sign-off's extraction (10 threads), the resizing ECO on the extraction of the ECO's database, and the sizing ECO on the extraction of the resizing ECO's database (12 threads), whose database is the top's final one |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints), each read back by `make handoff-check` in the tool that takes it |
 | `make own-checks` | the project's own target checks |
 | `make check-margins` | each stage's setup WNS at both levels against the sign-off WNS of the same run, failing where a drop exceeds the stage's margin in `flow/common/stage_margins.mk` |
