@@ -162,3 +162,48 @@ dict for {name slew} $worst_slew {
   incr split
 }
 utl::info FLW 985 "$split clock leaves split"
+
+# late edge branches
+# The tree stage brings each edge branch to the latest branch's mean arrival with delay buffers at its
+# input, reading the branch's wire by the placement estimate. The router took the south branch of
+# clock_spine_0_1_1 over 244 um for 135 um, and in top-timing-10 three of its registers came 65 ps after
+# the port registers' mean (limit 50 ps). While a branch's latest register comes more than 30 ps after
+# that mean at the slow corner, the delay buffer that drives the branch's wire buffer is taken out.
+set register_pins [register_clock_pins]
+set port_pins {}
+foreach name [lsort -unique [concat [port_input_registers] [port_output_registers]]] {
+  if { [dict exists $register_pins $name]
+       && "clk_mesh" in [lmap clock [get_property [dict get $register_pins $name] clocks] { get_name $clock }] } {
+    lappend port_pins [dict get $register_pins $name]
+  }
+}
+set shortened 0
+foreach edge [$block getInsts] {
+  if { ![string match clock_spine_*_edge [$edge getName]] } {
+    continue
+  }
+  set pins {}
+  foreach name [clock_sinks [output_net $edge]] {
+    lappend pins [dict get $register_pins $name]
+  }
+  set wire_buffer [[[[$edge findITerm A] getNet] getFirstOutput] getInst]
+  while { [llength $pins] > 0 } {
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    set late [expr { $latest - [mean_arrival $port_pins] }]
+    set delay_net [[$wire_buffer findITerm A] getNet]
+    set delay [[$delay_net getFirstOutput] getInst]
+    if { $late <= 30 || ![string match clock_branch_delay_* [$delay getName]]
+         || [llength [$delay_net getITerms]] != 2 } {
+      break
+    }
+    set input_net [[$delay findITerm A] getNet]
+    utl::info FLW 990 "[$delay getName] taken out of [$wire_buffer getName], [llength $pins] registers [format %.1f $late] ps after the port registers' mean"
+    [$wire_buffer findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    [$wire_buffer findITerm A] connect $input_net
+    est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+    incr shortened
+  }
+}
+utl::info FLW 991 "$shortened delay buffers taken out of late edge branches"
