@@ -239,9 +239,34 @@ branch to the latest branch's mean arrival with delay buffers at its input,
 reading the wires by the placement estimate, and this branch got five
 (``clock_branch_delay_25`` to ``_105``, 100.7 ps at SS), which drive
 nothing else. The route's detour is not in that estimate, so the branch now arrives
-late. The fix is to rebalance the edge branches in the ECO's clock step on
-sign-off's extraction, taking delay buffers out of a late branch's input.
-That step is not yet written, and the ECO must then run again.
+late.
+
+The ECO's clock step now rebalances the edge branches on sign-off's
+extraction. While a branch's latest register comes more than 30 ps after
+the mean clock arrival of the port registers (clk_mesh registers that
+capture an input port or drive an output port through a few cells, as the
+tree stage counts them), the delay buffer that drives the branch's wire
+buffer is taken out. The step has been run only on its own, in an OpenROAD
+session on top-eco-8's database with sign-off's slow extraction, and not
+yet within the ECO. That session counts 490 port registers where the
+clocks check counts 632, and its mean is later, so its figures do not equal
+the check's.
+
+.. code-block:: text
+
+   port registers 490 mean 517.0 worst 76.9 g_snoop[2].u_snoop/snoop_data[1]$_DFF_P_/CLK
+   [INFO FLW-0990] clock_branch_delay_105 taken out of clock_spine_0_1_1_south, 3 registers 76.9 ps after the port registers' mean
+   [INFO FLW-0990] clock_branch_delay_51 taken out of clock_spine_0_1_1_south, 3 registers 31.7 ps after the port registers' mean
+   [INFO FLW-0991] 7 delay buffers taken out of late edge branches
+   port registers 490 mean 515.9 worst 28.2 u_registers/access_read_data[0]$_DFF_P_/CLK
+
+It took four buffers from the south branch of ``clock_spine_0_1_1``, two
+from its north branch and one from the south branch of ``clock_spine_1_1_0``.
+The registers of those branches capture earlier, so setup into them loses
+what the clock gains. In the same session their worst setup slack went from
++42.3, +20.6 and -2.1 ps to -15.7, -6.3 and -15.8 ps, which the ECO's
+setup repair, after the clock step, has to recover. The ECO, and every
+stage after it, must run again.
 
 Resizing ECO
 ------------
@@ -269,5 +294,5 @@ The resizing ECO of top-eco-8 had not finished when the session ended, and
 its route, the sizing ECO, the top's full sign-off, flat timing, the clock
 through the hierarchy, scan shift, the hold-cell count and the hand-off
 views were not run on the mended RTL, so the top is not signed off at this
-RTL. The port register skew above will fail the full sign-off until the
-ECO's clock step rebalances the edge branches.
+RTL. The ECO's new clock step has been run only on its own, so whether the
+ECO then closes the port register skew and recovers setup is not known.
