@@ -265,8 +265,21 @@ from its north branch and one from the south branch of ``clock_spine_1_1_0``.
 The registers of those branches capture earlier, so setup into them loses
 what the clock gains. In the same session their worst setup slack went from
 +42.3, +20.6 and -2.1 ps to -15.7, -6.3 and -15.8 ps, which the ECO's
-setup repair, after the clock step, has to recover. The ECO, and every
-stage after it, must run again.
+setup repair, after the clock step, has to recover.
+
+The ECO's own session was then run up to the end of its clock edits on
+top-route-5, as ``make top-eco`` would run it, and stopped there. Its step
+took six buffers out (the branch of ``clock_spine_1_1_0`` stayed under
+30 ps), and the session's worst setup slack went from -39.3 ps to -68.1 ps
+and hold from -2.6 ps to -0.9 ps, before the data repairs.
+
+.. code-block:: text
+
+   [INFO FLW-0991] 6 delay buffers taken out of late edge branches
+   worst slack max -68.1
+   worst slack min -0.9
+
+The ECO, and every stage after it, must run again.
 
 Resizing ECO
 ------------
@@ -294,5 +307,6 @@ The resizing ECO of top-eco-8 had not finished when the session ended, and
 its route, the sizing ECO, the top's full sign-off, flat timing, the clock
 through the hierarchy, scan shift, the hold-cell count and the hand-off
 views were not run on the mended RTL, so the top is not signed off at this
-RTL. The ECO's new clock step has been run only on its own, so whether the
-ECO then closes the port register skew and recovers setup is not known.
+RTL. The ECO's new clock step has been run only up to the end of the ECO's
+clock edits, so whether the ECO then closes the port register skew and
+recovers setup is not known.
