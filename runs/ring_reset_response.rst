@@ -298,13 +298,15 @@ has none. A wire from an input port now gets the plan's repeater cell
 then ran on (top-resize-8, 12 threads), and found no row between 30% and
 70% of the straight line, so it placed no repeater there. The sizing plan
 places its slew repeaters in the row nearest the midpoint of the routed
-wire, so that pin is left to it.
+wire, so that pin is left to it. The plan ended at -4.9 ps on the
+extraction after four rounds, with 58 cells resized and 9 buffers added.
+Its route was stopped once the port register skew showed that the ECO must
+run again.
 
 Not run
 -------
 
-The resizing ECO of top-eco-8 had not finished when the session ended, and
-its route, the sizing ECO, the top's full sign-off, flat timing, the clock
+The resizing ECO's route on top-eco-8 was stopped, and the sizing ECO, the top's full sign-off, flat timing, the clock
 through the hierarchy, scan shift, the hold-cell count and the hand-off
 views were not run on the mended RTL, so the top is not signed off at this
 RTL. The ECO's new clock step has been run only up to the end of the ECO's

@@ -110,4 +110,4 @@ top-timing-9,e78e7f3 (signoff --only timing on top-route-5; worst slacks, their 
 top-eco-8,e78e7f3 (ECO of top-route-5; first route session stopped with DRT-1231 at a third scan input; retry with it cleared routed to no violation after 18 iterations),sf_top,eco,-9.5 (session),,+5.3 (session),,0,,ring_reset_response.rst
 top-timing-10,e78e7f3 (signoff --only timing on top-eco-8; 1 slew pin over at 338.3 ps),sf_top,signoff (timing only),-17.3,-100.6,+3.9,,,,ring_reset_response.rst
 top-resize-7,e78e7f3 (resizing plan on top-eco-8; stopped at its slew step with FLW-0979 on the wire from input port req2_data[35]),sf_top,resize (stopped),-17.3 (session),,,,,,ring_reset_response.rst
-top-resize-8,3e4d2a0 (resizing plan with repeaters for input-port wires; 12 threads; not finished when the session ended),sf_top,resize (not finished),,,,,,,ring_reset_response.rst
+top-resize-8,3e4d2a0 (resizing plan with repeaters for input-port wires on 12 threads; plan 58 cells resized and 9 buffers; route stopped since the ECO must run again),sf_top,resize (stopped),-4.9 (plan),,,,,,,ring_reset_response.rst
