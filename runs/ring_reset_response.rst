@@ -303,6 +303,68 @@ extraction after four rounds, with 58 cells resized and 9 buffers added.
 Its route was stopped once the port register skew showed that the ECO must
 run again.
 
+ECO with the clock step
+-----------------------
+
+The whole ECO was then run on top-route-5 with the clock step. The first
+run (top-eco-9, at 148a7d4) read only the slow corner and took a buffer
+out while a branch's latest register came more than 30 ps after the mean.
+It took six, four from the south branch of ``clock_spine_0_1_1`` and two
+from its north branch. The session's worst setup went from -39.3 to
+-68.1 ps, and the setup repair left -55.1 ps on 23 endpoints, the worst at
+``g_snoop[2].u_snoop/snoop_data[11]``. The run was stopped before its
+route.
+
+The step was read one buffer at a time in a session of its own on
+top-route-5, at both corners (lateness after the mean, slow and fast).
+
+================  ===================  ==================  =====================
+buffers out       south branch         north branch        worst setup on the
+                                                           south branch
+================  ===================  ==================  =====================
+0                 76.4 / 65.0 ps       48.9 / 45.4 ps      -10.4 ps
+1                 61.8 / 56.9 ps       34.2 / 37.3 ps      -23.3 ps
+2                 47.2 / 48.9 ps       18.1 / 28.7 ps      -36.1 ps
+3                 31.3 / 40.3 ps                           -50.0 ps
+4                 10.9 / 28.3 ps                           -68.3 ps
+================  ===================  ==================  =====================
+
+The fast corner falls more slowly than the slow one, since the detour's
+wire delay does not scale with the cells. Against sign-off's clocks check
+on the same database (SS 64.2 ps, TT 65.6 ps, FF 66.8 ps, 5 of 632 port
+registers over), the session reads the slow corner about 12 ps high and the
+fast corner about 2 ps low. The step now reads the later of the two corners
+and stops at 45 ps, which leaves 5 ps under the check's limit at the fast
+corner (472757f).
+
+The worst path of the repair ends on that snoop register. Its data net
+``net12082`` runs 114 um of M3 and 56 um of M2 down the channel beside
+partition 5, about 100 ps of wire at 35 fF, from a BUFx12f to one
+inverter. The straight line from driver to load crosses the partition, so
+the resizing plan found no row for a repeater. A long wire with no row on
+that line now gets its repeater in the row nearest halfway along its
+route, at (280.152, 39.384) in the channel on top-route-5.
+
+The second run (top-eco-10, at 472757f) took four buffers, three from the
+south branch and one from the north. Its repair resized 771 cells and
+added 13 buffers for setup and 63 buffers on 73 nets for slew and
+capacitance, and its route reached no violation.
+
+========================  ===================  ===================
+figure                    top-eco-9            top-eco-10
+                          (30 ps, slow)        (45 ps, both)
+========================  ===================  ===================
+delay buffers out         6                    4
+setup after clock edits   -68.1 ps             -49.9 ps
+setup after repair        -55.1 ps, 23 ends    -36.9 ps, 22 ends
+route                     not run              no violation
+========================  ===================  ===================
+
+Both setup figures are the ECO session's own, on sign-off's extraction of
+the routed top before the ECO. The sign-off command's timing checks on
+top-eco-10 had started when the build folder was lost with the machine, so
+its port register skew and setup at sign-off are not known.
+
 Not run
 -------
 

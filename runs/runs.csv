@@ -111,3 +111,5 @@ top-eco-8,e78e7f3 (ECO of top-route-5; first route session stopped with DRT-1231
 top-timing-10,e78e7f3 (signoff --only timing on top-eco-8; 1 slew pin over at 338.3 ps),sf_top,signoff (timing only),-17.3,-100.6,+3.9,,,,ring_reset_response.rst
 top-resize-7,e78e7f3 (resizing plan on top-eco-8; stopped at its slew step with FLW-0979 on the wire from input port req2_data[35]),sf_top,resize (stopped),-17.3 (session),,,,,,ring_reset_response.rst
 top-resize-8,3e4d2a0 (resizing plan with repeaters for input-port wires on 12 threads; plan 58 cells resized and 9 buffers; route stopped since the ECO must run again),sf_top,resize (stopped),-4.9 (plan),,,,,,,ring_reset_response.rst
+top-eco-9,148a7d4 (ECO of top-route-5 with the clock step at 30 ps on the slow corner; 6 delay buffers out; stopped before its route),sf_top,eco (stopped),-55.1 (session; -68.1 after the clock edits),,+5.3 (session),,,,ring_reset_response.rst
+top-eco-10,472757f (ECO of top-route-5 with the clock step on both corners at 45 ps; 4 delay buffers out; its timing run lost with the build folder),sf_top,eco,-36.9 (session; -49.9 after the clock edits),,,,0,,ring_reset_response.rst
