@@ -365,6 +365,24 @@ the routed top before the ECO. The sign-off command's timing checks on
 top-eco-10 had started when the build folder was lost with the machine, so
 its port register skew and setup at sign-off are not known.
 
+Rebuild at 5d80820
+------------------
+
+The build folder was lost with the machine again, with top-eco-10 and
+every result before it, so ``make top-signoff`` was started at 5d80820 from
+an empty build folder. The partition's ECO (bank-eco-10) routed in its
+first session, since both of its pins without access now seed the list.
+``make check-hold-bank`` on it counts 4,114 hold cells at 6.26% of the cell
+area, and the partition's full sign-off (bank-signoff-7) gave SIGNOFF PASS
+with the setup and hold slack, cell area, IR drop, coverage and mutant
+figures of bank-signoff-6. The top then placed at -4.7 ps, as top-place-15
+did, and went on to its tree stage.
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.037532 hold_slack_ns=0.009585 ...
+
 Not run
 -------
 

@@ -113,3 +113,6 @@ top-resize-7,e78e7f3 (resizing plan on top-eco-8; stopped at its slew step with 
 top-resize-8,3e4d2a0 (resizing plan with repeaters for input-port wires on 12 threads; plan 58 cells resized and 9 buffers; route stopped since the ECO must run again),sf_top,resize (stopped),-4.9 (plan),,,,,,,ring_reset_response.rst
 top-eco-9,148a7d4 (ECO of top-route-5 with the clock step at 30 ps on the slow corner; 6 delay buffers out; stopped before its route),sf_top,eco (stopped),-55.1 (session; -68.1 after the clock edits),,+5.3 (session),,,,ring_reset_response.rst
 top-eco-10,472757f (ECO of top-route-5 with the clock step on both corners at 45 ps; 4 delay buffers out; its timing run lost with the build folder),sf_top,eco,-36.9 (session; -49.9 after the clock edits),,,,0,,ring_reset_response.rst
+bank-eco-10,5d80820 (rebuild from an empty build folder; route passed in its first session; hold cells 4114 at 6.26%),sf_bank,eco,,,,,0,,ring_reset_response.rst
+bank-signoff-7,5d80820 (bank-eco-10's database; recorded to runs/signoff.csv),sf_bank,signoff,+37.5,0,+9.6,0,0,4791.4,ring_reset_response.rst
+top-place-16,5d80820 (rebuild against bank-eco-10's views),sf_top,place,-4.7,,,,,,ring_reset_response.rst

@@ -8,42 +8,42 @@ The picture is the top's signed-off database after its sizing ECO (top-size-2, m
 
 ## Status
 
-The partition is signed off at this commit: rebuilt from the repository at 8395ad7, it gave SIGNOFF PASS in bank-signoff-6 (`runs/bank_rebuild.rst`). The top is not signed off at this commit. Its last sign-off, SIGNOFF PASS in top-signoff-9, was of a database (top-size-2) built from the ring node before its mesh-reset mend (bd9f8b8, `runs/ring_reset_response.rst`), and no layout of the current RTL has been signed off. Flat timing of that database missed by 0.04 ps on one path, and wire-delay correlation is missed at both levels. The release is not made.
+The partition is signed off at this commit: rebuilt from an empty build folder at 5d80820 (bank-eco-10), it gave SIGNOFF PASS in bank-signoff-7 with the figures of bank-signoff-6 (`runs/bank_rebuild.rst`, `runs/ring_reset_response.rst`). The top is not signed off at this commit. Its last sign-off, SIGNOFF PASS in top-signoff-9, was of a database (top-size-2) built from the ring node before its mesh-reset mend (bd9f8b8, `runs/ring_reset_response.rst`), and no layout of the current RTL has been signed off. Flat timing of that database missed by 0.04 ps on one path, and wire-delay correlation is missed at both levels. The release is not made.
 
 | level | verdict | run | database |
 |---|---|---|---|
-| `sf_bank` | SIGNOFF PASS | bank-signoff-6 (8395ad7) | bank-eco-8 (8395ad7) |
+| `sf_bank` | SIGNOFF PASS | bank-signoff-7 (5d80820) | bank-eco-10 (5d80820) |
 | `sf_top` | not signed off at this commit; SIGNOFF PASS (29 checks) on the earlier ring node | top-signoff-9 (eccfaf3) | top-size-2 (6d92466) |
 
 The top of the third pass was built from synthesis against the signed-off partition's final views (`runs/top_route_4.rst`), routed with no violation (top-route-3) and repaired by an ECO on sign-off's own extraction (`runs/top_eco.rst`). The ECO's database (top-eco-4) missed setup by 45.7 ps and slew by 16 ps on one pin (top-signoff-5). A resizing ECO then plans new sizes and repeaters on that database's extraction with no route kept up to date, makes them on the routed database and routes them again (`runs/top_resize.rst`). Its plan places repeaters only where a row lies near halfway along a long wire, legalises its cells as the route session will, and keeps the extraction of nets that legalisation barely moves, so that it reads what the route session reads. Its database (top-resize-6) failed its full sign-off (top-signoff-7) on one setup endpoint, by 13.6 ps, and on one slew pin, 336.8 ps against 320 ps. The sizing ECO (`make top-size`) then tries larger drives cell by cell on that database's extraction and places a repeater halfway along the routed wire of a pin over the slew limit. Its database (top-size-2) passes every check of its full sign-off (top-signoff-9): setup +5.3 ps, hold +4.0 ps, no slew pin over, and DRC, LVS, routing, clocks, IR drop, equivalence, gate-level runs and mutants.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold slack not negative | partition: setup +37.5 ps, hold +9.6 ps (estimates) | bank-signoff-6 |
+| clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold slack not negative | partition: setup +37.5 ps, hold +9.6 ps (estimates) | bank-signoff-7 |
 | | | top: setup +5.3 ps, hold +4.0 ps (estimates); -13.6 ps after the resizing ECO, -45.7 ps after the ECO and -31.6 ps on the routed top before it | top-signoff-9 (eccfaf3), top-signoff-7, top-signoff-5, top-timing-3 |
-| clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above (estimates), shift mode at both levels | bank-signoff-6, top-signoff-9 |
-| uncertainty, port budgets | setup 30 ps, hold 8 ps; mesh 450 ps in and 400 ps out; ring 5 ns | held by the sign-off command's sdc check at both levels | bank-signoff-6, top-signoff-9 |
+| clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above (estimates), shift mode at both levels | bank-signoff-7, top-signoff-9 |
+| uncertainty, port budgets | setup 30 ps, hold 8 ps; mesh 450 ps in and 400 ps out; ring 5 ns | held by the sign-off command's sdc check at both levels | bank-signoff-7, top-signoff-9 |
 | clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition alone 259.7 ps and 58.2 ps; through the hierarchy on the top 563.4 ps and 83.8 ps at SS (68.5 ps FF, 73.1 ps TT), against 581.2 ps and 100.4 ps before the ECO | bank-signoff-4, top-size-2 (make check-clock-top) |
 | port registers near their mean arrival | within 50 ps (sign-off's clocks check) | 32.7 ps SS, 39.4 ps TT, 43.7 ps FF | top-signoff-9 |
 | clock slew | at most 60 ps at TT (sign-off's clocks check) | 47.4 ps, no pin over | top-signoff-9 |
-| request to decision, uncontended | at most 8 cycles | 8 | bench latency, bank-signoff-6 and top-signoff-9 |
-| throughput, working set that fits | at least 3.6 requests a cycle | 3.72 | bench workload, bank-signoff-6 and top-signoff-9 |
+| request to decision, uncontended | at most 8 cycles | 8 | bench latency, bank-signoff-7 and top-signoff-9 |
+| throughput, working set that fits | at least 3.6 requests a cycle | 3.72 | bench workload, bank-signoff-7 and top-signoff-9 |
 | miss-heavy throughput | reported, no target | 1.569 | bench victims, top-signoff-9 |
 | partition utilization | 52% | 52.33% placed | bank-place-7 (make check-utilization) |
 | channels | at most 12 um | 11.664 um | top-route-3 (make check-channels) |
-| outline | 2:1, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 by 110.43 um (14,311.7 um2); top 569.808 by 285.120 um (162,464 um2) | bank-signoff-6, top-signoff-9 |
+| outline | 2:1, at most 14,400 um2 (partition) and 164,000 um2 (top) | partition 129.6 by 110.43 um (14,311.7 um2); top 569.808 by 285.120 um (162,464 um2) | bank-signoff-7, top-signoff-9 |
 | SLVT share of cells | at most 35% | partition 29.58%, top 24.80% | bank-signoff-4, top-size-2 (make check-slvt-top) |
-| hold buffers | under 8% of cell area | partition 6.26% (4,114 cells, 177 of the hold-buffer list); top-size-2 1.48% counted by repair_timing's names only, its database lost before it was counted with the list; the current RTL's top not counted | bank-eco-8 (make check-hold-bank), top-size-2 |
-| static IR drop | 3% a rail, shared 1% partition and 2% top | partition 0.542%; top 1.41% VDD and 1.45% VSS | bank-signoff-6, top-signoff-9 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | bank-signoff-6, top-signoff-9 |
+| hold buffers | under 8% of cell area | partition 6.26% (4,114 cells, 177 of the hold-buffer list); top-size-2 1.48% counted by repair_timing's names only, its database lost before it was counted with the list; the current RTL's top not counted | bank-eco-10 (make check-hold-bank), top-size-2 |
+| static IR drop | 3% a rail, shared 1% partition and 2% top | partition 0.542%; top 1.41% VDD and 1.45% VSS | bank-signoff-7, top-signoff-9 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | bank-signoff-7, top-signoff-9 |
 | scan shift simulation | every chain flushed | 4 chains of the partition; 9 chains of the top (7,184 or 7,185 mesh registers, 133 ring registers) | bank-signoff-1, top-size-2 (make check-scan-top) |
 | four-state reset | no control output unknown after reset | pass | make check-reset in CI |
-| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 in control | lines 100% at both levels, branches 99.2% (top) and 100%; mutants 28 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | top-signoff-9, bank-signoff-6 |
+| coverage and mutants | 90% of lines and branches; 85% of 30 mutants, 70% of 20 in control | lines 100% at both levels, branches 99.2% (top) and 100%; mutants 28 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | top-signoff-9, bank-signoff-7 |
 | RC correlation | global-route wire delay within 10% median error of extraction | partition 33.6% over 30,567 nets (13.4% over nets of 10 ps and more); top 29.9% over 55,676 nets (18.8%) | bank-route-4, top-route-3 (a0b3cdf, make check-rc-top) |
 | stage margins | drop to sign-off within each stage's margin | margins 0, 10 and 0 ps; partition -29.7, -26.3 and -37.8 ps; top -7.6, +6.0 and -3.6 ps (estimates), within every margin after the top's three ECOs | bank-signoff-6, top-signoff-9 (make check-margins), `runs/stage_margins.rst` |
-| cells (plan) | about 26,000 a partition and 16,000 at the top | 26,399 and 48,781 after synthesis | bank-signoff-6, top-signoff-9 |
+| cells (plan) | about 26,000 a partition and 16,000 at the top | 26,399 and 48,781 after synthesis | bank-signoff-7, top-signoff-9 |
 
-Every figure of the top in this table is of top-size-2, built from the ring node before its mesh-reset mend. The SRAMs have only a typical timing view, so their delays take a 10% derate at every corner, and every slack, slack drop and flat-timing figure here rests on that view and is an estimate (Samphire-SF specification, Clocks and modes). `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run at each level are in `runs/signoff.csv` (bank-signoff-6 and top-signoff-9).
+Every figure of the top in this table is of top-size-2, built from the ring node before its mesh-reset mend. The SRAMs have only a typical timing view, so their delays take a 10% derate at every corner, and every slack, slack drop and flat-timing figure here rests on that view and is an estimate (Samphire-SF specification, Clocks and modes). `runs/runs.csv` lists every run and `runs/*.rst` records the runs that decided something. Sign-off's own figures of the last full run at each level are in `runs/signoff.csv` (bank-signoff-7 and top-signoff-9).
 
 ## Open items
 
