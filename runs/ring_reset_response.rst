@@ -376,19 +376,30 @@ first session, since both of its pins without access now seed the list.
 area, and the partition's full sign-off (bank-signoff-7) gave SIGNOFF PASS
 with the setup and hold slack, cell area, IR drop, coverage and mutant
 figures of bank-signoff-6. The top then placed at -4.7 ps, as top-place-15
-did, and went on to its tree stage.
+did. Its tree stage (top-cts-12, 1 h 50 min on 6 threads) ended as
+top-cts-11 did, at -7.4 ps setup and +10.0 ps hold after 1,457 hold buffers.
+The hold-buffer check on that database, the first count of the current
+RTL's top with the hold-buffer list, reads 1.30%. The ECOs add hold cells
+after it, so the final database's share is still to be counted.
+
+Global route (top-grt-7, 30 min on 6 threads) ended with no overflow and
+the figures of top-grt-6, -4.3 ps setup and +5.1 ps hold after 178 cells
+resized and 28 hold buffers, and the detailed route followed on 12 threads.
 
 .. code-block:: text
 
    SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    figures: ... setup_slack_ns=0.037532 hold_slack_ns=0.009585 ...
+   hold buffers 1472, 107.51 um2: 15 of the hold-buffer list (HB1xp67, HB2xp67, HB3xp67, HB4xp67) and 1457 other cells named by repair_timing
+   HOLD BUFFER SHARE PASS: 1.30% of standard-cell area, under 8%
 
 Not run
 -------
 
-The resizing ECO's route on top-eco-8 was stopped, and the sizing ECO, the top's full sign-off, flat timing, the clock
-through the hierarchy, scan shift, the hold-cell count and the hand-off
-views were not run on the mended RTL, so the top is not signed off at this
-RTL. The ECO's new clock step has been run only up to the end of the ECO's
-clock edits, so whether the ECO then closes the port register skew and
-recovers setup is not known.
+The ECO with the clock step has not yet run on the rebuilt top, and the
+resizing and sizing ECOs, the top's full sign-off, flat timing, the clock
+through the hierarchy, scan shift, the hold-cell count on the final
+database and the hand-off views have not run on the mended RTL, so the top
+is not signed off at this RTL. Whether the ECO's clock step brings the port
+registers within 50 ps at sign-off, and whether the resizing and sizing
+ECOs recover the -36.9 ps that top-eco-10's session left, is not known.

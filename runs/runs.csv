@@ -116,3 +116,5 @@ top-eco-10,472757f (ECO of top-route-5 with the clock step on both corners at 45
 bank-eco-10,5d80820 (rebuild from an empty build folder; route passed in its first session; hold cells 4114 at 6.26%),sf_bank,eco,,,,,0,,ring_reset_response.rst
 bank-signoff-7,5d80820 (bank-eco-10's database; recorded to runs/signoff.csv),sf_bank,signoff,+37.5,0,+9.6,0,0,4791.4,ring_reset_response.rst
 top-place-16,5d80820 (rebuild against bank-eco-10's views),sf_top,place,-4.7,,,,,,ring_reset_response.rst
+top-cts-12,5d80820 (tree stage of the rebuild; hold cells 1472 at 1.30% by make check-hold-top on its database),sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
+top-grt-7,5d80820 (global route of the rebuild; 30 min on 6 threads),sf_top,global route,-51.0 (-4.3 after repair),,-40.6 (+5.1 after repair),0,,,ring_reset_response.rst
