@@ -384,7 +384,11 @@ after it, so the final database's share is still to be counted.
 
 Global route (top-grt-7, 30 min on 6 threads) ended with no overflow and
 the figures of top-grt-6, -4.3 ps setup and +5.1 ps hold after 178 cells
-resized and 28 hold buffers, and the detailed route followed on 12 threads.
+resized and 28 hold buffers. The detailed route (top-route-6, 12 threads)
+reached no violation after 21 iterations in 1 h 4 min, as top-route-5 did,
+at a peak of 43 GB, so nothing else can run beside it on this machine.
+The sign-off command's timing checks on it and the ECO followed in the
+same chain.
 
 .. code-block:: text
 

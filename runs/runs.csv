@@ -118,3 +118,4 @@ bank-signoff-7,5d80820 (bank-eco-10's database; recorded to runs/signoff.csv),sf
 top-place-16,5d80820 (rebuild against bank-eco-10's views),sf_top,place,-4.7,,,,,,ring_reset_response.rst
 top-cts-12,5d80820 (tree stage of the rebuild; hold cells 1472 at 1.30% by make check-hold-top on its database),sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
 top-grt-7,5d80820 (global route of the rebuild; 30 min on 6 threads),sf_top,global route,-51.0 (-4.3 after repair),,-40.6 (+5.1 after repair),0,,,ring_reset_response.rst
+top-route-6,5d80820 (detailed route of the rebuild; no violation after 21 iterations in 1 h 4 min on 12 threads; peak memory 43 GB),sf_top,detailed route,,,,0,0,,ring_reset_response.rst

@@ -50,7 +50,7 @@ Every figure of the top in this table is of top-size-2, built from the ring node
 - The stage margins rest on one run at each level, so their spread is unknown. `make check-margins` passes at both levels, but at the top only because its three ECOs after the detailed route gained 36.9 ps on the extraction of the routed top; against that extraction its stages read 29 to 43 ps better, over every margin, and the top's own margins are not yet derived (`runs/stage_margins.rst`).
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
 - Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by an estimated 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at an estimated +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with an estimated hold of +4.0 ps or more (`runs/top_resize.rst`).
-- The top has not been signed off with the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. Rebuilt from e78e7f3, the top routed to no violation (top-route-5, setup -39.3 ps and hold -2.6 ps, estimates), but sign-off's clocks check failed on it: port registers on the south edge branch of `clock_spine_0_1_1` arrive up to 64.2 ps (SS) and 66.8 ps (FF) after the port registers' mean, against 50 ps, because the router took that branch's wire over 244 um for 135 um and the tree stage had balanced the branch on the placement estimate. The ECO's clock step now takes delay buffers out of an edge branch while its latest register arrives more than 45 ps after the mean at either corner. The ECO with that step (top-eco-10, 472757f) took four buffers out and routed to no violation, leaving setup at -36.9 ps on 22 endpoints in its own session, but its timing run was lost with the build folder. Rebuilt again from an empty build folder at 5d80820, the partition, the top's placement, its tree stage and its global route repeated the earlier figures exactly, and the top was in its detailed route at this commit. The ECO, the resizing and sizing ECOs, the top's sign-off and the project's checks on the top remain to be run (`runs/ring_reset_response.rst`).
+- The top has not been signed off with the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. Rebuilt from e78e7f3, the top routed to no violation (top-route-5, setup -39.3 ps and hold -2.6 ps, estimates), but sign-off's clocks check failed on it: port registers on the south edge branch of `clock_spine_0_1_1` arrive up to 64.2 ps (SS) and 66.8 ps (FF) after the port registers' mean, against 50 ps, because the router took that branch's wire over 244 um for 135 um and the tree stage had balanced the branch on the placement estimate. The ECO's clock step now takes delay buffers out of an edge branch while its latest register arrives more than 45 ps after the mean at either corner. The ECO with that step (top-eco-10, 472757f) took four buffers out and routed to no violation, leaving setup at -36.9 ps on 22 endpoints in its own session, but its timing run was lost with the build folder. Rebuilt again from an empty build folder at 5d80820, the partition, the top's placement, its tree stage and its global route repeated the earlier figures exactly, and the top routed to no violation again (top-route-6). The ECO, the resizing and sizing ECOs, the top's sign-off and the project's checks on the top remain to be run (`runs/ring_reset_response.rst`).
 - The top's own cell count (48,781) is about three times the plan's estimate, within the size check's ceiling of 94,000.
 - The mutants that survive are written out in `runs/mutants.rst`.
 - The release is not made. A `make signoff` from a clean checkout runs every stage of both levels, both sign-off runs and the project's checks one after another. The stage times of this project's runs add up to about 17 hours, which is longer than one working session, so the run has not been made.
