@@ -397,13 +397,86 @@ same chain.
    hold buffers 1472, 107.51 um2: 15 of the hold-buffer list (HB1xp67, HB2xp67, HB3xp67, HB4xp67) and 1457 other cells named by repair_timing
    HOLD BUFFER SHARE PASS: 1.30% of standard-cell area, under 8%
 
+ECO at 5d80820
+--------------
+
+The sign-off command's timing checks on top-route-6 (top-timing-11) read
+top-timing-9's figures again: setup -39.3 ps on 89 endpoints with a TNS of
+-772.3 ps, and port register skew of 64.2, 65.6 and 66.8 ps at SS, TT and
+FF. The ECO with the clock step (top-eco-11) then took out the four delay
+buffers that top-eco-10 had taken, ``clock_branch_delay_105``, ``_94`` and
+``_74`` from the south branch of ``clock_spine_0_1_1`` (76.4, 61.8 and
+48.9 ps late at the time) and ``clock_branch_delay_95`` from its north
+branch (48.7 ps). The session's setup went from -39.3 to -49.9 ps with the
+clock edits and hold to -0.9 ps, before the data repairs. Its route, seeded
+with the three pins of the access-pin list, reached no violation.
+
+The sign-off command's timing checks on top-eco-11's database
+(top-timing-12) passed the clocks check, so the port registers now arrive
+within 50 ps of their mean at every corner. Setup still misses, and one
+slew pin is over, the input buffer of the same south mesh port as before.
+
+==========================  ===================  ===================
+figure                      top-timing-11        top-timing-12
+                            (routed top)         (after the ECO)
+==========================  ===================  ===================
+setup, func SS              -39.3 ps, 89 ends    -30.6 ps, 25 ends
+setup TNS, func SS          -772.3 ps            -292.0 ps
+port register skew, SS      64.2 ps              within 50 ps
+slew pins over              21                   1 (input190/A,
+                                                 338.6 ps)
+==========================  ===================  ===================
+
+The worst path of top-timing-12 runs from ``u_bank0/dec_valid`` to
+``g_snoop[0].u_snoop/snoop_data[65]``. The resizing ECO had just started on
+that database when the build folder was lost with the machine.
+
+Full sign-off at 7c874d7
+------------------------
+
+A whole ``make signoff`` from a clean checkout at 7c874d7 built every stage
+of both levels, the resizing and sizing ECOs included, and ran the sign-off
+command at each level. The top's sign-off failed on setup and on three
+figures of ``runs/signoff.csv``. Of that run only these items are kept
+here, and its other figures, its hold-cell count and its layout picture
+are not.
+
+.. code-block:: text
+
+   sf_top:slack:setup/func/SS: -0.025618 ns (at least 0), u_bank4/dec_valid to g_decision[1].u_buffer/owed[2]$_SDFF_PN0_/D; 33 of 17442 endpoints miss, by 0.2778 ns in all
+   sf_top:record:setup_slack_ns: -0.025618, recorded as 0.005299 (within 0.02)
+   sf_top:record:synth_cells: 50397, recorded as 48781 (within 976)
+   sf_top:record:wire_length_um: 7.3962e+05, recorded as 7.222e+05 (within 1.44e+04)
+
+After the resizing and sizing ECOs the worst setup slack is 5.0 ps better
+than top-timing-12's, and 33 endpoints miss where 25 did. Why the two ECOs
+gained so little was not read, since that run's logs and databases are not
+kept here. The recorded figures were those of top-signoff-9, on the
+earlier ring node. The setup miss and the slack and wire-length records
+stand in ``signoff/pending`` with these figures.
+
+The cell count was recorded again from the current RTL's synthesis. The top
+was synthesized from an empty build folder at 7c874d7, against the
+partition's views rebuilt in the same chain, and the size check was run on
+its netlist with ``--record`` (top-synth-1). It counts the figure of the
+full run.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 40 s
+           note: cells inside sf_bank are not counted
+   figures: synth_cells=50397
+
+The same run's record check also failed the two pending rows of slack and
+wire length, since a run of the size check alone computes neither figure.
+
 Not run
 -------
 
-The ECO with the clock step has not yet run on the rebuilt top, and the
-resizing and sizing ECOs, the top's full sign-off, flat timing, the clock
+No full sign-off of the current RTL's top has been run with ``--record``,
+so ``runs/signoff.csv`` keeps top-signoff-9's figures for the top, beside
+the synthesized cell count renewed by top-synth-1. Flat timing, the clock
 through the hierarchy, scan shift, the hold-cell count on the final
-database and the hand-off views have not run on the mended RTL, so the top
-is not signed off at this RTL. Whether the ECO's clock step brings the port
-registers within 50 ps at sign-off, and whether the resizing and sizing
-ECOs recover the -36.9 ps that top-eco-10's session left, is not known.
+database and the hand-off views of the current RTL's top are not in these
+records. The top is not signed off at this RTL, and its setup miss of
+25.6 ps stands open.

@@ -119,3 +119,8 @@ top-place-16,5d80820 (rebuild against bank-eco-10's views),sf_top,place,-4.7,,,,
 top-cts-12,5d80820 (tree stage of the rebuild; hold cells 1472 at 1.30% by make check-hold-top on its database),sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
 top-grt-7,5d80820 (global route of the rebuild; 30 min on 6 threads),sf_top,global route,-51.0 (-4.3 after repair),,-40.6 (+5.1 after repair),0,,,ring_reset_response.rst
 top-route-6,5d80820 (detailed route of the rebuild; no violation after 21 iterations in 1 h 4 min on 12 threads; peak memory 43 GB),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
+top-timing-11,5d80820 (signoff --only timing on top-route-6; figures of top-timing-9; port register skew 64.2 ps SS and 66.8 ps FF),sf_top,signoff (timing only),-39.3,-772.3,-2.6,,,,ring_reset_response.rst
+top-eco-11,5d80820 (ECO of top-route-6 with the clock step; the 4 delay buffers of top-eco-10 out; route seeded with the access-pin list reached no violation),sf_top,eco,-49.9 (session after the clock edits),,-0.9 (session after the clock edits),,0,,ring_reset_response.rst
+top-timing-12,5d80820 (signoff --only timing on top-eco-11; clocks check passed; 1 slew pin over at 338.6 ps),sf_top,signoff (timing only),-30.6,-292.0,,,,,ring_reset_response.rst
+top-signoff-10,7c874d7 (full make signoff from a clean checkout on the sizing ECO's database; of its figures only setup and the moved records are kept),sf_top,signoff,-25.6,-277.8,,,,,ring_reset_response.rst
+top-synth-1,7c874d7 (signoff --only size --record on the top's synthesized netlist; 50397 cells; recorded to runs/signoff.csv),sf_top,synthesis,,,,,,,ring_reset_response.rst

@@ -27,6 +27,6 @@ sf_top,max_delays_ns,1
 sf_top,period_ns,1
 sf_top,power_mw,357.736
 sf_top,setup_slack_ns,0.005299
-sf_top,synth_cells,48781
+sf_top,synth_cells,50397
 sf_top,timed_endpoints,35656
 sf_top,wire_length_um,722196
