@@ -165,30 +165,50 @@ utl::info FLW 985 "$split clock leaves split"
 
 # late edge branches
 # The tree stage brings each edge branch to the latest branch's mean arrival with delay buffers at its
-# input, reading the branch's wire by the placement estimate. The router took the south branch of
-# clock_spine_0_1_1 over 244 um for 135 um, and in top-timing-10 three of its registers came 65 ps after
-# the port registers' mean (limit 50 ps). While a branch's latest register comes more than 45 ps after
-# that mean, the delay buffer that drives the branch's wire buffer is taken out. The fast corner is read
-# too, from the early arrivals, since the detour's wire delay does not scale with the cells, so a branch
-# that loses its delay buffers stays later there than at the slow corner. This session read the branch
-# 2 ps earlier than sign-off at the fast corner and 12 ps later at the slow one (top-route-5).
+# input, reading the branch's wire by the placement estimate. In the top's global route no M7 wire
+# crosses a partition, so a wire from the spine to a die edge runs round its partition through a
+# channel. The south branch's wire of clock_spine_0_1_1 took 244 um for 135 um, and in top-timing-11
+# its registers came 64.2 ps (SS) and 66.8 ps (FF) after the mean clock arrival, against 50 ps. While
+# a branch's latest register comes more than 48 ps after that mean, the delay buffer that drives the
+# branch's wire buffer is taken out. The 2 ps left cover the placement estimate of the edited net.
+# Each register's latency is read as the port budgets of the SDC read it, midway between its early and
+# late arrival at each corner, against the mean of every clk_mesh register of the top at that corner.
+# Read against the mean of the port registers alone, by their late arrivals, the slow corner had come
+# 12 ps later than sign-off's (top-route-5), and the north branch of clock_spine_0_1_1, 46.0 ps after
+# the mean, had lost a delay buffer and its registers the setup that it gave them (top-eco-11).
+set late_limit 48.0
 set register_pins [register_clock_pins]
-set port_pins {}
-foreach name [lsort -unique [concat [port_input_registers] [port_output_registers]]] {
-  if { [dict exists $register_pins $name]
-       && "clk_mesh" in [lmap clock [get_property [dict get $register_pins $name] clocks] { get_name $clock }] } {
-    lappend port_pins [dict get $register_pins $name]
+
+proc corner_latencies { } {
+  set found [::clock_arrival::latencies [::clock_arrival::macros]]
+  set latencies [dict get $found clk_mesh]
+  set means {}
+  set counts {}
+  dict for {pin corners} $latencies {
+    dict for {corner time} $corners {
+      dict incr counts $corner
+      dict set means $corner [expr { [dict exists $means $corner] ? [dict get $means $corner] + $time : $time }]
+    }
   }
-}
-proc lateness { pins port_pins property } {
-  set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin $property }]]
-  set total 0.0
-  foreach pin $port_pins {
-    set total [expr { $total + [get_property $pin $property] }]
+  dict for {corner total} $means {
+    dict set means $corner [expr { $total / [dict get $counts $corner] }]
   }
-  return [expr { $latest - $total / [llength $port_pins] }]
+  return [list $latencies $means]
 }
 
+# the latest register of a branch after the mean, in ps, at the later of the two corners
+proc branch_lateness { pins measured } {
+  lassign $measured latencies means
+  set late -1e30
+  foreach pin $pins {
+    dict for {corner time} [dict get $latencies $pin] {
+      set late [expr { max($late, ($time - [dict get $means $corner]) * 1e12) }]
+    }
+  }
+  return $late
+}
+
+set measured [corner_latencies]
 set shortened 0
 foreach edge [$block getInsts] {
   if { ![string match clock_spine_*_edge [$edge getName]] } {
@@ -198,22 +218,29 @@ foreach edge [$block getInsts] {
   foreach name [clock_sinks [output_net $edge]] {
     lappend pins [dict get $register_pins $name]
   }
+  if { [llength $pins] == 0 } {
+    continue
+  }
   set wire_buffer [[[[$edge findITerm A] getNet] getFirstOutput] getInst]
-  while { [llength $pins] > 0 } {
-    set late [tcl::mathfunc::max [lateness $pins $port_pins arrival_max_rise] [lateness $pins $port_pins arrival_min_rise]]
+  set late [branch_lateness $pins $measured]
+  utl::info FLW 993 "[$edge getName] [llength $pins] registers [format %.1f $late] ps after the mean"
+  while { $late > $late_limit } {
     set delay_net [[$wire_buffer findITerm A] getNet]
     set delay [[$delay_net getFirstOutput] getInst]
-    if { $late <= 45 || ![string match clock_branch_delay_* [$delay getName]]
-         || [llength [$delay_net getITerms]] != 2 } {
+    set delay_name [$delay getName]
+    if { ![string match clock_branch_delay_* $delay_name] || [llength [$delay_net getITerms]] != 2 } {
       break
     }
     set input_net [[$delay findITerm A] getNet]
-    utl::info FLW 990 "[$delay getName] taken out of [$wire_buffer getName], [llength $pins] registers [format %.1f $late] ps after the port registers' mean"
     [$wire_buffer findITerm A] disconnect
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $delay_net
     [$wire_buffer findITerm A] connect $input_net
     est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+    set measured [corner_latencies]
+    set shorter [branch_lateness $pins $measured]
+    utl::info FLW 990 "$delay_name taken out of [$wire_buffer getName], [format %.1f $late] to [format %.1f $shorter] ps after the mean"
+    set late $shorter
     incr shortened
   }
 }
