@@ -470,13 +470,117 @@ full run.
 The same run's record check also failed the two pending rows of slack and
 wire length, since a run of the size check alone computes neither figure.
 
+Clock step on the port budgets' measure
+---------------------------------------
+
+The build folder kept the chain of 7c874d7 up to the top's tree stage,
+so the top was rebuilt from there at 04ce31e. Its global route
+(top-grt-8) and detailed route (top-route-7, no violation after 21
+iterations in 59 min on 12 threads) repeated top-grt-7 and top-route-6,
+and the sign-off command's timing checks on it (top-timing-13) read
+top-timing-11's figures again: setup -39.3 ps on 89 endpoints, hold
+-2.6 ps, and port register skew of 64.2, 65.6 and 66.8 ps at SS, TT and FF.
+
+Of the 89 failing endpoints of that database, 61 are reached from a
+partition's decision outputs, 27 from the port FIFOs' occupancy and one
+from a decision buffer's. In
+the worst path, ``u_bank4/dec_valid`` to
+``g_snoop[2].u_snoop/snoop_data[31]``, the partition's output comes
+378.6 ps after its clock pin, and the decision buffer, the snoop port's
+selection and the wire to the register at the die edge take 721.0 ps.
+The path into ``g_decision[1].u_buffer/owed[2]``, the credit count of a
+decision buffer in the spine, has 21 cells from the decision buffer of
+bank 4 through the selection of snoop port 1 back to that count, and
+misses by 8.6 ps in an OpenROAD session on the same extraction.
+
+In that global route no M7 wire crosses a partition. The wire of the
+south edge branch of ``clock_spine_0_1_1`` goes 53 um east along the
+spine on M6, down the partition's east edge on M7 and 53 um back along
+the die edge. Its registers are three snoop output registers of port 2.
+
+The ECO's clock step had measured each edge branch against the mean of
+its own list of 490 port registers, by their late arrivals. The sign-off
+command reads each register midway between its early and late arrival
+at each corner, against the mean of every ``clk_mesh`` register of the
+top, as the SDC's port budgets do. Read that way in the ECO's session on
+top-route-7's extraction, the south branch
+came 66.9 ps after the mean (sign-off 66.8 ps at FF) and the north
+branch 46.0 ps. The north branch was therefore within the check's 50 ps
+when the earlier step took its delay buffer out (top-eco-11). The step now takes that
+measure and stops at 48 ps (7d43f4c).
+
+.. code-block:: text
+
+   [INFO FLW-0993] clock_spine_0_1_1_south_edge 3 registers 66.9 ps after the mean
+   [INFO FLW-0990] clock_branch_delay_105 taken out of clock_spine_0_1_1_south, 66.9 to 58.2 ps after the mean
+   [INFO FLW-0990] clock_branch_delay_94 taken out of clock_spine_0_1_1_south, 58.2 to 49.7 ps after the mean
+   [INFO FLW-0990] clock_branch_delay_74 taken out of clock_spine_0_1_1_south, 49.7 to 40.4 ps after the mean
+   [INFO FLW-0993] clock_spine_0_1_1_north_edge 3 registers 46.0 ps after the mean
+   [INFO FLW-0991] 3 delay buffers taken out of late edge branches
+
+A repeater halfway along the branch's routed wire was tried, in a
+session of its own on the same database, in place of the delay buffers, since it shortens the wire's delay
+at both corners alike where a delay buffer gains twice as much at the
+slow corner as at the fast one. OpenROAD stopped with a segmentation
+fault in ``est::estimate_parasitic_net`` on the repeater's nets, so the
+step does not place one.
+
+The ECO at 7d43f4c (top-eco-12) took those three buffers out. Its
+session's repair repeated top-eco-10's line: -49.9 ps after the clock
+edits, -36.9 ps on 22 endpoints after 771 cells resized and 13 buffers,
+26 hold buffers. Its route ended after 20 iterations with one short on
+M3, between ``u_request_crossbar/_1508_`` and VSS at (241.27, 132.82),
+which the ECO's route does not stop on.
+
+The sign-off command's timing checks on the ECO's database
+(top-timing-14) pass the clocks check, with the port registers 46.1 ps
+from their mean at most. All but one of the failing endpoints start at
+the ``dec_valid`` of partition 0 or 4.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.023243 ns (at least 0), u_bank0/dec_valid to g_snoop[0].u_snoop/snoop_data[69]$_DFF_P_/D; 27 of 17442 endpoints miss, by 0.2327 ns in all
+   fail slew/func/SS: 1 pins over; worst input190/A 0.3384 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed, 1918 s
+
+==========================  ===================  ===================
+figure                      top-timing-12        top-timing-14
+                            (4 buffers out)      (3 buffers out)
+==========================  ===================  ===================
+setup, func SS              -30.6 ps, 25 ends    -23.2 ps, 27 ends
+setup TNS, func SS          -292.0 ps            -232.7 ps
+hold, worst corner          not kept             +3.5 ps (FF)
+port register skew          within 50 ps         46.1 ps
+slew pins over              1 (338.6 ps)         1 (338.4 ps)
+==========================  ===================  ===================
+
+The three south branch registers no longer miss. Twelve of the 27
+failing endpoints are snoop output registers of port 0 at the north
+edge, eight are snoop output registers of the other ports, six are
+credit counts (``owed``) of decision buffers, and one is a request
+register. The count of bank 1, the worst endpoint of the full run at
+7c874d7 (-25.6 ps), reads -8.7 ps here, as on the routed top. The
+resizing and sizing ECOs that followed in that run therefore left that
+path 17 ps worse than they found it, and why is not yet known.
+
+Where the work stopped
+----------------------
+
+The resizing ECO was started on top-eco-12's database and had not ended
+when the session's time ran out. The next step is to read, on the
+resizing ECO's plan, which of its moves load or lengthen the credit
+count paths, since the ECO's database misses by 23.2 ps on paths of the
+kind that the resizing and sizing ECOs closed on the earlier ring node.
+
 Not run
 -------
 
 No full sign-off of the current RTL's top has been run with ``--record``,
 so ``runs/signoff.csv`` keeps top-signoff-9's figures for the top, beside
-the synthesized cell count renewed by top-synth-1. Flat timing, the clock
-through the hierarchy, scan shift, the hold-cell count on the final
-database and the hand-off views of the current RTL's top are not in these
-records. The top is not signed off at this RTL, and its setup miss of
-25.6 ps stands open.
+the synthesized cell count renewed by top-synth-1. The resizing and
+sizing ECOs after top-eco-12, the top's full sign-off, flat timing, the
+clock through the hierarchy, scan shift, the hold-cell count on the
+final database and the hand-off views of the current RTL's top were not
+run. The top is not signed off at this RTL. Its setup miss stands open
+at -25.6 ps on the sizing ECO's database of the full run at 7c874d7, and
+at -23.2 ps on the ECO's database at 7d43f4c.

@@ -124,3 +124,8 @@ top-eco-11,5d80820 (ECO of top-route-6 with the clock step; the 4 delay buffers 
 top-timing-12,5d80820 (signoff --only timing on top-eco-11; clocks check passed; 1 slew pin over at 338.6 ps),sf_top,signoff (timing only),-30.6,-292.0,,,,,ring_reset_response.rst
 top-signoff-10,7c874d7 (full make signoff from a clean checkout on the sizing ECO's database; of its figures only setup and the moved records are kept),sf_top,signoff,-25.6,-277.8,,,,,ring_reset_response.rst
 top-synth-1,7c874d7 (signoff --only size --record on the top's synthesized netlist; 50397 cells; recorded to runs/signoff.csv),sf_top,synthesis,,,,,,,ring_reset_response.rst
+top-grt-8,04ce31e (global route of the chain of 7c874d7 from its tree stage; 53 min on 6 threads),sf_top,global route,-51.0 (-4.3 after repair),,-40.6 (+5.1 after repair),0,,,ring_reset_response.rst
+top-route-7,04ce31e (detailed route; no violation after 21 iterations in 59 min on 12 threads; peak memory 44 GB),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
+top-timing-13,04ce31e (signoff --only timing on top-route-7; figures of top-timing-11),sf_top,signoff (timing only),-39.3,-772.3,-2.6,,,,ring_reset_response.rst
+top-eco-12,7d43f4c (ECO of top-route-7 with the clock step on the port budgets' measure; 3 delay buffers out of the south branch of clock_spine_0_1_1; route ended with one M3 short),sf_top,eco,-36.9 (session; -49.9 after the clock edits),,+5.3 (session),,1,,ring_reset_response.rst
+top-timing-14,7d43f4c (signoff --only timing on top-eco-12; clocks check passed with port register skew 46.1 ps; 1 slew pin over at 338.4 ps),sf_top,signoff (timing only),-23.2,-232.7,+3.5,,,,ring_reset_response.rst
