@@ -57,6 +57,7 @@ foreach load [slew_loads] {
 # delay. In top-signoff-5 a 2-pin snoop net took 143 ps from driver to load, and the repair left it.
 # Each wire over ECO_WIRE_DELAY on a path that misses the margin gets a repeater halfway to its loads.
 set long_wires [dict create]
+set wire_drivers [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $::env(ECO_SETUP_MARGIN)] {
   set previous ""
@@ -69,19 +70,33 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
       set load [lindex [sta::sta_to_db_pin $pin] 0]
       if { $load != "NULL" && $load != "" && [[$load getNet] getFirstOutput] != "NULL" } {
         dict set long_wires [[$load getNet] getName] [[$load getInst] getName]/[[$load getMTerm] getName] $load
+        dict set wire_drivers [[$load getNet] getName] $previous
       }
     }
     set previous $pin
     set previous_arrival $arrival
   }
 }
+# The repeater serves the loads of the failing paths, and the net's other loads stay on the wire. One on
+# a decision net of partition 4 took the worst slack through the net's driver, a credit count's path,
+# from -8.7 to -27.2 ps (top-resize-10). A repeater that leaves that slack worse is taken out again.
 dict for {name loads} $long_wires {
   incr repeaters
+  set driver [dict get $wire_drivers $name]
+  set slack_before [get_property $driver slack_max]
   set repeater [add_repeater "wire_repeater_$repeaters" $::env(ECO_REPEATER) [$block findNet $name] [dict values $loads]]
-  if { $repeater != "" } {
-    dict set planned_repeaters $repeater [$repeater getLocation]
-    utl::info FLW 982 "wire_repeater_$repeaters along $name for [dict size $loads] loads"
+  if { $repeater == "" } {
+    continue
   }
+  set slack_after [get_property $driver slack_max]
+  if { $slack_after < $slack_before } {
+    utl::info FLW 986 "wire_repeater_$repeaters along $name taken out, worst slack through its driver [format %.1f $slack_before] to [format %.1f $slack_after] ps"
+    remove_repeater $repeater
+    est::estimate_parasitic_net [sta::find_net $name]
+    continue
+  }
+  dict set planned_repeaters $repeater [$repeater getLocation]
+  utl::info FLW 982 "wire_repeater_$repeaters along $name for [dict size $loads] loads, worst slack through its driver [format %.1f $slack_before] to [format %.1f $slack_after] ps"
 }
 
 # A pin that legalisation moved by a micron or less keeps its net's extraction. On the estimate, the
