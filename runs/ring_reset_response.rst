@@ -561,16 +561,43 @@ credit counts (``owed``) of decision buffers, and one is a request
 register. The count of bank 1, the worst endpoint of the full run at
 7c874d7 (-25.6 ps), reads -8.7 ps here, as on the routed top. The
 resizing and sizing ECOs that followed in that run therefore left that
-path 17 ps worse than they found it, and why is not yet known.
+path 17 ps worse than they found it.
+
+Resizing ECO at 7d43f4c
+-----------------------
+
+The resizing plan on top-eco-12 (top-resize-9, at 7d43f4c) read -23.2 ps
+at its start, as sign-off did, and -30.0 ps once its slew repeater and
+its 20 wire repeaters were placed and legalised, before any resizing.
+Its first round of resizing ended at -24.0 ps, with the credit count of
+bank 1 the worst endpoint from its fourth iteration on, at about
+-23.4 ps. A wire repeater takes only the loads of the failing paths
+behind it, and the net's other loads stay on the wire, so it can make
+their paths slower. The run was stopped in its second round.
+
+The plan now times the worst slack through each wire's driver before and
+after its repeater, and takes a repeater out again where that slack is
+worse (f04e3bf). In the same plan on the same database
+(top-resize-10) nine of the 20 came out. One of them, on
+``g_decision[4].u_buffer/net17333``, the decision net of partition 4
+behind its first two buffers, had taken the worst slack through that
+net's driver, the credit count's path, from -8.7 to -27.2 ps. The plan
+read -9.1 ps after its repeaters, where it had read -30.0 ps, and its
+first round of resizing ended at -9.4 ps on the extraction.
+
+.. code-block:: text
+
+   [INFO FLW-0986] wire_repeater_6 along g_decision\[4\].u_buffer/net17333 taken out, worst slack through its driver -8.7 to -27.2 ps
+   [INFO FLW-0982] wire_repeater_2 along g_snoop\[0\].u_snoop/net13037 for 2 loads, worst slack through its driver -23.2 to 30.7 ps
+   worst slack max -9.1
 
 Where the work stopped
 ----------------------
 
-The resizing ECO was started on top-eco-12's database and had not ended
-when the session's time ran out. The next step is to read, on the
-resizing ECO's plan, which of its moves load or lengthen the credit
-count paths, since the ECO's database misses by 23.2 ps on paths of the
-kind that the resizing and sizing ECOs closed on the earlier ring node.
+The resizing ECO of top-resize-10 was still running when the session's
+time ran out. Its route, its database's timing checks and the sizing ECO
+were not run, so no sign-off figure after the ECO is known for this
+plan.
 
 Not run
 -------
