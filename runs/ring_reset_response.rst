@@ -582,8 +582,13 @@ worse (f04e3bf). In the same plan on the same database
 ``g_decision[4].u_buffer/net17333``, the decision net of partition 4
 behind its first two buffers, had taken the worst slack through that
 net's driver, the credit count's path, from -8.7 to -27.2 ps. The plan
-read -9.1 ps after its repeaters, where it had read -30.0 ps, and its
-first round of resizing ended at -9.4 ps on the extraction.
+read -9.1 ps after its repeaters, where it had read -30.0 ps. Its four
+rounds of resizing each ended at -9.4 ps on the extraction, with 51 cells
+resized and 12 buffers in the plan.
+
+.. code-block:: text
+
+   [INFO FLW-0983] the plan reads -9.4 ps on the extraction
 
 .. code-block:: text
 
