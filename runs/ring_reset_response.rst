@@ -599,10 +599,12 @@ resized and 12 buffers in the plan.
 Where the work stopped
 ----------------------
 
-The resizing ECO of top-resize-10 was still running when the session's
-time ran out. Its route, its database's timing checks and the sizing ECO
-were not run, so no sign-off figure after the ECO is known for this
-plan.
+top-resize-10 wrote its plan and then stopped on its last line with
+``invalid command name "extraction""``, because a comment in the plan's
+script was reworded while the session was reading the file. Its route
+session did not start. The route, the timing checks of the resizing
+ECO's database and the sizing ECO were not run, so no sign-off figure
+after the ECO is known for this plan.
 
 Not run
 -------

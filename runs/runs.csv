@@ -130,4 +130,4 @@ top-timing-13,04ce31e (signoff --only timing on top-route-7; figures of top-timi
 top-eco-12,7d43f4c (ECO of top-route-7 with the clock step on the port budgets' measure; 3 delay buffers out of the south branch of clock_spine_0_1_1; route ended with one M3 short),sf_top,eco,-36.9 (session; -49.9 after the clock edits),,+5.3 (session),,1,,ring_reset_response.rst
 top-timing-14,7d43f4c (signoff --only timing on top-eco-12; clocks check passed with port register skew 46.1 ps; 1 slew pin over at 338.4 ps),sf_top,signoff (timing only),-23.2,-232.7,+3.5,,,,ring_reset_response.rst
 top-resize-9,7d43f4c (resizing plan on top-eco-12; -23.2 ps at its start and -30.0 ps after its 20 wire repeaters and legalisation; stopped in its second round),sf_top,resize (stopped),-24.0 (plan round 1),,-0.5 (plan),,,,ring_reset_response.rst
-top-resize-10,f04e3bf (resizing plan on top-eco-12 with the repeater check; 9 of 20 wire repeaters taken out; -9.1 ps after its repeaters; plan 51 cells resized and 12 buffers; its route still running at the session's end),sf_top,resize (not finished),-9.4 (plan),,-0.5 (plan),,,,ring_reset_response.rst
+top-resize-10,f04e3bf (resizing plan on top-eco-12 with the repeater check; 9 of 20 wire repeaters taken out; -9.1 ps after its repeaters; plan 51 cells resized and 12 buffers; stopped after writing its plan by a Tcl error from its script being edited during the run; route not run),sf_top,resize (stopped),-9.4 (plan),,-0.5 (plan),,,,ring_reset_response.rst

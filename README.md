@@ -50,7 +50,7 @@ Every figure of the top in this table is of top-size-2, built from the ring node
 - The stage margins rest on one run at each level, so their spread is unknown. `make check-margins` passes at both levels, but at the top only because its three ECOs after the detailed route gained 36.9 ps on the extraction of the routed top; against that extraction its stages read 29 to 43 ps better, over every margin, and the top's own margins are not yet derived (`runs/stage_margins.rst`).
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
 - Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by an estimated 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at an estimated +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with an estimated hold of +4.0 ps or more (`runs/top_resize.rst`).
-- The top is not signed off with the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. Rebuilt at the current RTL, the top routes to no violation (top-route-7, setup -39.3 ps on 89 endpoints, estimates), with the port registers of the south edge branch of `clock_spine_0_1_1` 64.2 ps (SS) and 66.8 ps (FF) after the mean clock arrival, against 50 ps. The global route takes no M7 wire over a partition, so that branch's wire runs 244 um round its partition for 135 um, which the tree stage's placement estimate does not see. The ECO's clock step takes delay buffers out of such a branch while its latest register is more than 48 ps after the mean, read as the port budgets read it. At 7d43f4c it took three out of that branch alone, the clocks check passed with 46.1 ps, and the ECO's database misses setup by 23.2 ps on 27 endpoints, all but one from the decision outputs of partitions 0 and 4 (top-timing-14). Its resizing ECO's route, sizing ECO, full sign-off, flat timing, clock through the hierarchy, scan shift, hold-cell count and hand-off views have not run. The full `make signoff` at 7c874d7, whose clock step had also taken a delay buffer out of the north branch, ended at -25.6 ps on 33 endpoints (TNS -277.8 ps), worst from `u_bank4/dec_valid` to `g_decision[1].u_buffer/owed[2]`, a credit count that reads -8.7 ps on the ECO's database. The resizing ECO's wire repeaters made that path slower, since a repeater takes only the failing paths' loads and leaves the others on the wire. Its plan now takes out a repeater that leaves the worst slack through its wire's driver worse, and on the ECO's database it reads -9.1 ps after its repeaters, where it read -30.0 ps (top-resize-10, its route and timing checks not yet run). The miss, and the recorded setup slack and wire length that it moves, stand in `signoff/pending` (`runs/ring_reset_response.rst`).
+- The top is not signed off with the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. Rebuilt at the current RTL, the top routes to no violation (top-route-7, setup -39.3 ps on 89 endpoints, estimates), with the port registers of the south edge branch of `clock_spine_0_1_1` 64.2 ps (SS) and 66.8 ps (FF) after the mean clock arrival, against 50 ps. The global route takes no M7 wire over a partition, so that branch's wire runs 244 um round its partition for 135 um, which the tree stage's placement estimate does not see. The ECO's clock step takes delay buffers out of such a branch while its latest register is more than 48 ps after the mean, read as the port budgets read it. At 7d43f4c it took three out of that branch alone, the clocks check passed with 46.1 ps, and the ECO's database misses setup by 23.2 ps on 27 endpoints, all but one from the decision outputs of partitions 0 and 4 (top-timing-14). Its resizing ECO's route, sizing ECO, full sign-off, flat timing, clock through the hierarchy, scan shift, hold-cell count and hand-off views have not run. The full `make signoff` at 7c874d7, whose clock step had also taken a delay buffer out of the north branch, ended at -25.6 ps on 33 endpoints (TNS -277.8 ps), worst from `u_bank4/dec_valid` to `g_decision[1].u_buffer/owed[2]`, a credit count that reads -8.7 ps on the ECO's database. The resizing ECO's wire repeaters made that path slower, since a repeater takes only the failing paths' loads and leaves the others on the wire. Its plan now takes out a repeater that leaves the worst slack through its wire's driver worse, and on the ECO's database it reads -9.1 ps after its repeaters, where it read -30.0 ps (top-resize-10, its route and timing checks not run). The miss, and the recorded setup slack and wire length that it moves, stand in `signoff/pending` (`runs/ring_reset_response.rst`).
 - The top's own cell count (50,397) is about three times the plan's estimate, within the size check's ceiling of 94,000 (top-synth-1).
 - The mutants that survive are written out in `runs/mutants.rst`.
 - The release is not made. A `make signoff` from a clean checkout runs every stage of both levels, both sign-off runs and the project's checks one after another. The stage times of this project's runs add up to about 17 hours, longer than one working session. It was run once, at 7c874d7, and failed on the top's setup as above.
