@@ -429,7 +429,8 @@ Latency is counted from the cycle in which a request is on ``reqN_data``
 with ``reqN_valid`` to the cycle in which its decision is on ``snpN_data``
 with ``snpN_valid``. A request that finds the block idle is seen on the
 snoop port 8 cycles after it is seen on the request port, and never later
-when no other request competes for its bank or its snoop port. Each port FIFO
+when no other request competes for its bank or its snoop port and its page has
+no flush entry in the table. Each port FIFO
 issues from its four oldest requests, the arriving one among them, and never
 passes an older request for the same bank, so a request queued behind at most
 three requests for a held bank is still decided within 8 cycles when its own
