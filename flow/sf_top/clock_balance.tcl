@@ -93,6 +93,10 @@ utl::info FLW 942 "$branch_delay_count delay buffers on the branches"
 # The top's registers are clocked at the partitions' pin arrival plus their mean register latency,
 # which the partition's abstract states, so that the skew across a partition boundary is the
 # partition's own spread about its mean. The earlier side gets a chain of buffers at the trunk's end.
+# A buffer that leaves a wider gap the other way than the one it closed is taken out again. The first
+# one also takes the partitions' branches off the trunk's end, which alone makes the top's registers
+# about 27 ps earlier. In top-cts-13 it took the gap from +12.8 to -38.5 ps, and setup on the paths
+# from the partitions' outputs about 50 ps down.
 source $::env(BANK_ABSTRACT)/sf_bank_latency_slow.tcl
 
 proc latency_gap { top_registers bank_clock_pins bank_register_latency } {
@@ -158,6 +162,26 @@ while { abs($gap) >= 12 } {
   set previous_gap $gap
   set gap [latency_gap $top_registers $bank_clock_pins $bank_register_latency]
   if { $previous_gap * $gap <= 0 } {
+    if { abs($gap) > abs($previous_gap) } {
+      set loads {}
+      foreach iterm [$delay_net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy [[$delay_net getFirstOutput] getInst]
+      odb::dbNet_destroy $delay_net
+      foreach iterm $loads {
+        $iterm connect $::clock_centre_net
+      }
+      incr delay_count -1
+      utl::info FLW 935 [format "last balance buffer taken out, since it left a gap of %.1f ps where %.1f ps stood" \
+        $gap $previous_gap]
+      set gap $previous_gap
+    }
     break
   }
   if { $delay_count >= 40 } {
