@@ -316,7 +316,9 @@ branch, is brought to the latest branch's mean arrival with small delay
 buffers. Then the two sides are
 balanced on the partitions' mean register latency, which the partition's
 abstract states, rather than on its latest sink, which is a RAM clock. A
-chain of buffers at the trunk's end delays whichever side arrives early.
+chain of buffers at the trunk's end delays whichever side arrives early. A
+buffer that would leave a wider gap the other way than the one it closes
+is left out.
 
 The budget is 350 ps in the top to a partition clock pin, 200 ps inside the
 partition and 45 ps to spare, against the 595 ps limit on insertion. The
@@ -349,6 +351,17 @@ type for the half of its registers farther from its driver. The 60 ps limit
 on clock-pin slew applies at the typical corner, where these leaves read
 about 6% less than at the slow corner, and six leaves of 40 or 41 registers
 were split in top-eco-4.
+
+The edge branches are then read on sign-off's extraction against the mean
+clock arrival of the block's ``clk_mesh`` registers, taken midway between
+early and late arrival at each corner, as the port budgets take it. A branch
+whose latest register comes more than 48 ps after that mean loses the delay
+buffers at its input, one at a time. A branch whose registers miss setup
+by the ECO's margin gets a delay buffer at its input, one at a time, while
+its latest register stays within 45 ps of the mean and no later than the
+latest edge branch, and while setup from its registers and hold into them
+keep the ECO's margins. The clocks check allows a port register 50 ps from
+the mean.
 
 Skew through the hierarchy is at most 100 ps, so the top's registers are
 delayed to the mean arrival at the partitions' registers. The partition's

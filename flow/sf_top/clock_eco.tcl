@@ -208,8 +208,7 @@ proc branch_lateness { pins measured } {
   return $late
 }
 
-set measured [corner_latencies]
-set shortened 0
+set branches {}
 foreach edge [$block getInsts] {
   if { ![string match clock_spine_*_edge [$edge getName]] } {
     continue
@@ -218,9 +217,15 @@ foreach edge [$block getInsts] {
   foreach name [clock_sinks [output_net $edge]] {
     lappend pins [dict get $register_pins $name]
   }
-  if { [llength $pins] == 0 } {
-    continue
+  if { [llength $pins] > 0 } {
+    lappend branches [list $edge $pins]
   }
+}
+
+set measured [corner_latencies]
+set shortened 0
+foreach branch $branches {
+  lassign $branch edge pins
   set wire_buffer [[[[$edge findITerm A] getNet] getFirstOutput] getInst]
   set late [branch_lateness $pins $measured]
   utl::info FLW 993 "[$edge getName] [llength $pins] registers [format %.1f $late] ps after the mean"
@@ -245,3 +250,95 @@ foreach edge [$block getInsts] {
   }
 }
 utl::info FLW 991 "$shortened delay buffers taken out of late edge branches"
+
+# edge branches short of setup
+# In top-timing-14, 20 of the 27 endpoints that missed setup after the ECO were snoop output registers
+# at the die edges, at the end of the paths from the partitions' decision outputs. The clocks check
+# lets a port register come up to 50 ps after the mean, so a branch whose registers miss the ECO's
+# setup margin gets a delay buffer at its wire buffer's input, one at a time. A buffer is taken out
+# again where its branch's latest register comes later than 45 ps after the mean, or later than the
+# latest edge branch came before this step, which keeps the insertion and skew through the hierarchy,
+# or where setup from the branch's registers or hold into them falls below the ECO's margins. The
+# whole design is estimated and the extraction read again first, as before the ECO's repairs, so that
+# the new nets' estimates have their source set.
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0 }]
+estimate_parasitics -placement
+read_extraction $::before
+
+# worst setup into, setup from and hold into the registers, in ps
+proc register_slacks { pins } {
+  set capture 1e30
+  set launch 1e30
+  set hold 1e30
+  foreach pin $pins {
+    foreach data [get_pins -of_objects [$pin instance]] {
+      set setup [get_property $data slack_max]
+      set early [get_property $data slack_min]
+      switch [get_property $data lib_pin_name] {
+        D {
+          if { [string is double -strict $setup] } {
+            set capture [expr { min($capture, $setup) }]
+          }
+          if { [string is double -strict $early] } {
+            set hold [expr { min($hold, $early) }]
+          }
+        }
+        Q - QN {
+          if { [string is double -strict $setup] } {
+            set launch [expr { min($launch, $setup) }]
+          }
+        }
+      }
+    }
+  }
+  return [list $capture $launch $hold]
+}
+
+set measured [corner_latencies]
+set latest -1e30
+foreach branch $branches {
+  set latest [expr { max($latest, [branch_lateness [lindex $branch 1] $measured]) }]
+}
+set skew_limit [expr { min(45.0, $latest) }]
+utl::info FLW 994 "edge branches may come up to [format %.1f $skew_limit] ps after the mean"
+
+set delayed 0
+foreach branch $branches {
+  lassign $branch edge pins
+  set wire_buffer [[[[$edge findITerm A] getNet] getFirstOutput] getInst]
+  set late [branch_lateness $pins $measured]
+  lassign [register_slacks $pins] capture launch hold
+  while { $capture < $setup_margin } {
+    set input_net [[$wire_buffer findITerm A] getNet]
+    set delay_name clock_edge_delay_$delayed
+    set delay_net [add_buffer $delay_name BUFx4f_ASAP7_75t_SL $input_net {*}[$wire_buffer getLocation]]
+    [$wire_buffer findITerm A] disconnect
+    [$wire_buffer findITerm A] connect $delay_net
+    est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+    est::estimate_parasitic_net [sta::find_net [$delay_net getName]]
+    set trial [corner_latencies]
+    set trial_late [branch_lateness $pins $trial]
+    lassign [register_slacks $pins] trial_capture trial_launch trial_hold
+    set summary [format "%.1f to %.1f ps after the mean, setup into its registers %.1f to %.1f ps, from them %.1f to %.1f ps, hold into them %.1f to %.1f ps" \
+      $late $trial_late $capture $trial_capture $launch $trial_launch $hold $trial_hold]
+    if { $trial_late > $skew_limit || $trial_capture <= $capture
+         || $trial_launch < min($launch, $setup_margin) || $trial_hold < min($hold, $hold_margin) } {
+      [$wire_buffer findITerm A] disconnect
+      odb::dbInst_destroy [$block findInst $delay_name]
+      odb::dbNet_destroy $delay_net
+      [$wire_buffer findITerm A] connect $input_net
+      est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+      utl::info FLW 995 "no delay buffer before [$wire_buffer getName], $summary"
+      break
+    }
+    utl::info FLW 996 "$delay_name before [$wire_buffer getName], $summary"
+    set measured $trial
+    set late $trial_late
+    set capture $trial_capture
+    set launch $trial_launch
+    set hold $trial_hold
+    incr delayed
+  }
+}
+utl::info FLW 997 "$delayed delay buffers on edge branches short of setup"
