@@ -596,25 +596,136 @@ resized and 12 buffers in the plan.
    [INFO FLW-0982] wire_repeater_2 along g_snoop\[0\].u_snoop/net13037 for 2 loads, worst slack through its driver -23.2 to 30.7 ps
    worst slack max -9.1
 
-Where the work stopped
-----------------------
+Resizing plan stopped
+---------------------
 
 top-resize-10 wrote its plan and then stopped on its last line with
 ``invalid command name "extraction""``, because a comment in the plan's
 script was reworded while the session was reading the file. Its route
-session did not start. The route, the timing checks of the resizing
-ECO's database and the sizing ECO were not run, so no sign-off figure
-after the ECO is known for this plan.
+session did not start.
+
+Rebuild at a453f87
+------------------
+
+The build folder was lost with the machine again, with every database of
+the chain above. ``make bank-abstract`` at a453f87 rebuilt the partition
+from an empty build folder in 66 minutes on 8 threads. The sign-off
+command's timing checks on its routed database read setup +13.8 ps and
+hold -0.3 ps at FF, as bank-timing-2 did, and its ECO (bank-eco-11)
+routed to no violation. The top was then synthesized and placed
+(top-place-17, -4.7 ps as top-place-16), and its tree stage (top-cts-13)
+repeated top-cts-12: -105.6 ps of setup before its repair and -7.4 ps
+after it, +10.0 ps of hold after 1,457 hold buffers.
+
+Latency balance at the trunk's end
+----------------------------------
+
+The tree stage balances the top's registers against the partitions' mean
+register latency with buffers at the trunk's end. On top-cts-13 the gap
+was +12.8 ps, over the loop's 12 ps threshold, so it added one buffer on
+the partitions' side. That buffer also took the eight partition branches
+off the trunk's end net, and the lighter net made the top's registers
+27 ps earlier, so the gap went to -38.5 ps. The loop stopped because the
+sign had turned, and kept the buffer.
+
+.. code-block:: text
+
+   [INFO FLW-0931] top registers 533.2 ps, partition pins 306.2 ps, partition registers 520.4 ps, gap 12.8 ps
+   [INFO FLW-0931] top registers 506.3 ps, partition pins 330.6 ps, partition registers 544.8 ps, gap -38.5 ps
+   [INFO FLW-0933] 1 balance buffers on the partitions' side
+
+The top's registers thus captured about 50 ps earlier than without the
+buffer, relative to the partitions' registers. Every path from a
+partition's output to a register of the top lost that much, and these are
+the paths that miss after the route. In a session of its own on
+top-cts-13's database, with placement estimates, the buffer was taken out
+and the paths read again:
+
+==================================  ==================  ==================
+figure                              top-cts-13          buffer taken out
+==================================  ==================  ==================
+setup WNS                           -7.4 ps             +11.0 ps
+setup TNS                           -11.7 ps            0
+worst from a partition's output     -7.4 ps             +41.9 ps
+worst into a partition's input      +315.4 ps           +267.6 ps
+hold WNS                            +7.3 ps             +5.6 ps
+==================================  ==================  ==================
+
+The loop now takes a buffer out again where it leaves a wider gap the
+other way than the one it closed (9fc054b). The tree stage at that commit
+(top-cts-14, 67 minutes on 6 threads) kept no balance buffer, so the top's
+registers stand 12.8 ps after the partitions' mean register latency.
+
+.. code-block:: text
+
+   [INFO FLW-0935] last balance buffer taken out, since it left a gap of -38.5 ps where 12.8 ps stood
+   [INFO FLW-0933] 0 balance buffers on the partitions' side
+
+==============================  ==================  ==================
+figure                          top-cts-13          top-cts-14
+==============================  ==================  ==================
+setup before the repair         -105.6 ps           -65.2 ps
+setup after the repair          -7.4 ps             +10.3 ps
+hold after the repair           +10.0 ps            +10.0 ps
+hold buffers                    1,457               1,466
+==============================  ==================  ==================
+
+Both are placement estimates, and the stage's own margin is 10 ps. The
+global route that followed (top-grt-9, 39 minutes on 6 threads) ended
+with no overflow, and its repair left setup at +0.3 ps and hold at
++5.0 ps, where top-grt-8 had left -4.3 ps and +5.1 ps.
+
+.. code-block:: text
+
+   worst slack max -48.4
+   worst slack min -40.7
+       final |      12 |     278 |        5 |      0 |    20 |    -0.0% |    0.330 |   -42643.2 |        0.0 |      0 | g_snoop\[0\].u_snoop/snoop_data\[40\]$_DFF_P_/D
+   worst slack max 0.3
+   worst slack min 5.0
+
+Edge branches short of setup
+----------------------------
+
+Twenty of the 27 endpoints that missed in top-timing-14 were snoop output
+registers at the die edges, and the clocks check allows a port register
+50 ps after the mean clock arrival. The ECO's clock step now also adds a
+delay buffer at the input of an edge branch whose registers miss the
+ECO's setup margin, one at a time, and takes it out again where the
+branch would come later than 45 ps after the mean or later than the
+latest edge branch, or where setup from its registers or hold into them
+would fall below the ECO's margins (41d43d6). It was exercised on
+top-cts-13's database with placement estimates and a forced margin of
+200 ps, where the latest edge branch came 15.5 ps after the mean:
+
+.. code-block:: text
+
+   [INFO FLW-0994] edge branches may come up to 15.5 ps after the mean
+   [INFO FLW-0996] clock_edge_delay_0 before clock_spine_1_0_1_south, -12.5 to -4.1 ps after the mean, setup into its registers -22.7 to -10.0 ps, from them 468.1 to 453.7 ps, hold into them 120.5 to 111.6 ps
+   [INFO FLW-0995] no delay buffer before clock_spine_1_0_1_south, 12.7 to 21.1 ps after the mean, setup into its registers 15.3 to 28.0 ps, from them 424.8 to 410.3 ps, hold into them 93.8 to 84.9 ps
+   [INFO FLW-0997] 3 delay buffers on edge branches short of setup
+
+It has not run in an ECO on a routed database.
+
+Global route of the placed top
+------------------------------
+
+A global route of top-place-17's database, in a session of its own,
+placed no guide on M7 over a partition. All 86 nets between the spine and
+the die's south edge cross the partition row in the channels or along the
+west edge, so a clock wire from a tap to an edge buffer across a partition
+runs round it, as that of ``clock_spine_0_1_1`` did. Why the router leaves
+M7 over the partitions unused was not found.
 
 Not run
 -------
 
 No full sign-off of the current RTL's top has been run with ``--record``,
 so ``runs/signoff.csv`` keeps top-signoff-9's figures for the top, beside
-the synthesized cell count renewed by top-synth-1. The resizing and
-sizing ECOs after top-eco-12, the top's full sign-off, flat timing, the
-clock through the hierarchy, scan shift, the hold-cell count on the
-final database and the hand-off views of the current RTL's top were not
-run. The top is not signed off at this RTL. Its setup miss stands open
-at -25.6 ps on the sizing ECO's database of the full run at 7c874d7, and
-at -23.2 ps on the ECO's database at 7d43f4c.
+the synthesized cell count renewed by top-synth-1. The detailed route of
+top-grt-9 (top-route-8) was started, and the sign-off command's timing
+checks on it, the three ECOs, the top's full sign-off, flat timing, the
+clock through the hierarchy, scan shift, the hold-cell count on the final
+database and the hand-off views of the current RTL's top were not run.
+The top is not signed off at this RTL. Its setup miss stands open at
+-25.6 ps on the sizing ECO's database of the full run at 7c874d7, and at
+-23.2 ps on the ECO's database at 7d43f4c.

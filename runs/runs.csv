@@ -131,3 +131,9 @@ top-eco-12,7d43f4c (ECO of top-route-7 with the clock step on the port budgets' 
 top-timing-14,7d43f4c (signoff --only timing on top-eco-12; clocks check passed with port register skew 46.1 ps; 1 slew pin over at 338.4 ps),sf_top,signoff (timing only),-23.2,-232.7,+3.5,,,,ring_reset_response.rst
 top-resize-9,7d43f4c (resizing plan on top-eco-12; -23.2 ps at its start and -30.0 ps after its 20 wire repeaters and legalisation; stopped in its second round),sf_top,resize (stopped),-24.0 (plan round 1),,-0.5 (plan),,,,ring_reset_response.rst
 top-resize-10,f04e3bf (resizing plan on top-eco-12 with the repeater check; 9 of 20 wire repeaters taken out; -9.1 ps after its repeaters; plan 51 cells resized and 12 buffers; stopped after writing its plan by a Tcl error from its script being edited during the run; route not run),sf_top,resize (stopped),-9.4 (plan),,-0.5 (plan),,,,ring_reset_response.rst
+bank-timing-3,a453f87 (signoff --only timing on the partition rebuilt from an empty build folder; figures of bank-timing-2),sf_bank,signoff (timing only),+13.8,0.0,-0.3,,,,ring_reset_response.rst
+bank-eco-11,a453f87 (rebuild from an empty build folder; route reached no violation),sf_bank,eco,,,,,0,,ring_reset_response.rst
+top-place-17,a453f87 (rebuild against bank-eco-11's views),sf_top,place,-4.7,,,,,,ring_reset_response.rst
+top-cts-13,a453f87 (tree stage of the rebuild; figures of top-cts-12; one balance buffer left a gap of -38.7 ps; its global route was stopped for the balance rule),sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
+top-cts-14,9fc054b (tree stage with the balance rule; no balance buffer and a gap of +12.8 ps; 1466 hold buffers; 67 min on 6 threads),sf_top,cts,-65.2 (+10.3 after repair),,-49.8 (+10.0 after repair),,,,ring_reset_response.rst
+top-grt-9,9fc054b (global route of top-cts-14; 39 min on 6 threads),sf_top,global route,-48.4 (+0.3 after repair),,-40.7 (+5.0 after repair),0,,,ring_reset_response.rst
