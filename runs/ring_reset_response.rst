@@ -670,7 +670,11 @@ hold after the repair           +10.0 ps            +10.0 ps
 hold buffers                    1,457               1,466
 ==============================  ==================  ==================
 
-Both are placement estimates, and the stage's own margin is 10 ps. The
+Both are placement estimates, and the stage's own margin is 10 ps.
+Without the buffer the top's registers come 26.9 ps later and the
+partitions' registers 24.4 ps earlier than in top-cts-13. The insertion
+through the hierarchy, 563.4 ps on top-size-2 against 595 ps, has not
+been measured on this top. The
 global route that followed (top-grt-9, 39 minutes on 6 threads) ended
 with no overflow, and its repair left setup at +0.3 ps and hold at
 +5.0 ps, where top-grt-8 had left -4.3 ps and +5.1 ps.
@@ -682,6 +686,9 @@ with no overflow, and its repair left setup at +0.3 ps and hold at
        final |      12 |     278 |        5 |      0 |    20 |    -0.0% |    0.330 |   -42643.2 |        0.0 |      0 | g_snoop\[0\].u_snoop/snoop_data\[40\]$_DFF_P_/D
    worst slack max 0.3
    worst slack min 5.0
+
+Its detailed route (top-route-8, 12 threads) reached no violation after
+23 iterations in 36 minutes, at a peak of 41 GB, with 738,770 um of wire.
 
 Edge branches short of setup
 ----------------------------
@@ -721,9 +728,9 @@ Not run
 
 No full sign-off of the current RTL's top has been run with ``--record``,
 so ``runs/signoff.csv`` keeps top-signoff-9's figures for the top, beside
-the synthesized cell count renewed by top-synth-1. The detailed route of
-top-grt-9 (top-route-8) was started, and the sign-off command's timing
-checks on it, the three ECOs, the top's full sign-off, flat timing, the
+the synthesized cell count renewed by top-synth-1. The sign-off
+command's timing checks on top-route-8 had started when the work
+stopped, and their figures are not known. The three ECOs, the top's full sign-off, flat timing, the
 clock through the hierarchy, scan shift, the hold-cell count on the final
 database and the hand-off views of the current RTL's top were not run.
 The top is not signed off at this RTL. Its setup miss stands open at

@@ -137,3 +137,4 @@ top-place-17,a453f87 (rebuild against bank-eco-11's views),sf_top,place,-4.7,,,,
 top-cts-13,a453f87 (tree stage of the rebuild; figures of top-cts-12; one balance buffer left a gap of -38.7 ps; its global route was stopped for the balance rule),sf_top,cts,-105.6 (-7.4 after repair),,-47.2 (+10.0 after repair),,,,ring_reset_response.rst
 top-cts-14,9fc054b (tree stage with the balance rule; no balance buffer and a gap of +12.8 ps; 1466 hold buffers; 67 min on 6 threads),sf_top,cts,-65.2 (+10.3 after repair),,-49.8 (+10.0 after repair),,,,ring_reset_response.rst
 top-grt-9,9fc054b (global route of top-cts-14; 39 min on 6 threads),sf_top,global route,-48.4 (+0.3 after repair),,-40.7 (+5.0 after repair),0,,,ring_reset_response.rst
+top-route-8,9fc054b (detailed route of top-grt-9; no violation after 23 iterations in 36 min on 12 threads; wire 738770 um; peak memory 41 GB),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
