@@ -690,6 +690,34 @@ with no overflow, and its repair left setup at +0.3 ps and hold at
 Its detailed route (top-route-8, 12 threads) reached no violation after
 23 iterations in 36 minutes, at a peak of 41 GB, with 738,770 um of wire.
 
+The sign-off command's timing checks on that database (top-timing-15)
+read setup at -3.2 ps on 5 endpoints, where the routed top before the
+mend (top-timing-13) read -39.3 ps on 89. The worst path now runs from a
+port FIFO's occupancy to a request register, within the top.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003241 ns (at least 0), g_port[1].u_fifo/occupied[2]$_SDFFE_PN0P_/QN to g_request[4].u_register/req_data[30]$_DFF_P_/D; 5 of 17442 endpoints miss, by 0.007292 ns in all
+   fail hold/func/FF: -0.000102 ns (at least 0), g_snoop[3].u_snoop/snoop_data[47]$_DFF_P_/QN to g_decision[3].u_buffer/older[0][3]$_SDFFCE_PP0P_/SI; 1 of 17411 endpoints miss, by 0.000102 ns in all
+   fail port_skew/func/FF/clk_mesh: 0.062672 ns (at most 0.05), g_snoop[3].u_snoop/snoop_data[10]$_DFF_P_/CLK at 0.4317, mean 0.369; 5 of 632 port registers over
+   fail slew/func/SS: 18 pins over; worst output600/A 0.3944 ns (at most 0.32), output611/A 0.3843 ns (at most 0.32)
+
+==========================  ===================  ===================
+figure                      top-timing-13        top-timing-15
+                            (a453f87 chain)      (9fc054b)
+==========================  ===================  ===================
+setup, func SS              -39.3 ps, 89 ends    -3.2 ps, 5 ends
+setup TNS, func SS          -772.3 ps            -7.3 ps
+hold, func FF               -2.6 ps              -0.1 ps, 1 end
+port register skew, FF      66.8 ps              62.7 ps
+slew pins over, SS          21 (381.8 ps)        18 (394.4 ps)
+==========================  ===================  ===================
+
+The late port registers are now the two snoop output registers of port 3
+on the south branch of ``clock_spine_1_0_1``, which the ECO's clock step
+moves onto their edge buffer and reads against the 48 ps bound. The ECO
+repairs slew, setup and hold after its clock step.
+
 Edge branches short of setup
 ----------------------------
 
@@ -728,11 +756,12 @@ Not run
 
 No full sign-off of the current RTL's top has been run with ``--record``,
 so ``runs/signoff.csv`` keeps top-signoff-9's figures for the top, beside
-the synthesized cell count renewed by top-synth-1. The sign-off
-command's timing checks on top-route-8 had started when the work
-stopped, and their figures are not known. The three ECOs, the top's full sign-off, flat timing, the
-clock through the hierarchy, scan shift, the hold-cell count on the final
+the synthesized cell count renewed by top-synth-1. The ECO on
+top-route-8, with the new edge-branch step, had started when the work
+stopped, and its result is not known. The resizing and sizing ECOs,
+the top's full sign-off, flat timing, the clock through the hierarchy, scan shift, the hold-cell count on the final
 database and the hand-off views of the current RTL's top were not run.
 The top is not signed off at this RTL. Its setup miss stands open at
 -25.6 ps on the sizing ECO's database of the full run at 7c874d7, and at
--23.2 ps on the ECO's database at 7d43f4c.
+-23.2 ps on the ECO's database at 7d43f4c. The routed top at 9fc054b
+misses by 3.2 ps before its ECO.

@@ -138,3 +138,4 @@ top-cts-13,a453f87 (tree stage of the rebuild; figures of top-cts-12; one balanc
 top-cts-14,9fc054b (tree stage with the balance rule; no balance buffer and a gap of +12.8 ps; 1466 hold buffers; 67 min on 6 threads),sf_top,cts,-65.2 (+10.3 after repair),,-49.8 (+10.0 after repair),,,,ring_reset_response.rst
 top-grt-9,9fc054b (global route of top-cts-14; 39 min on 6 threads),sf_top,global route,-48.4 (+0.3 after repair),,-40.7 (+5.0 after repair),0,,,ring_reset_response.rst
 top-route-8,9fc054b (detailed route of top-grt-9; no violation after 23 iterations in 36 min on 12 threads; wire 738770 um; peak memory 41 GB),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
+top-timing-15,9fc054b (signoff --only timing on top-route-8; port register skew 55.5 ps SS 59.8 ps TT 62.7 ps FF on the south branch of clock_spine_1_0_1; 18 slew pins over at 394.4 ps),sf_top,signoff (timing only),-3.2,-7.3,-0.1,,,,ring_reset_response.rst

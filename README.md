@@ -8,7 +8,7 @@ The picture is the top's signed-off database after its sizing ECO (top-size-2, m
 
 ## Status
 
-The partition is signed off at this commit: rebuilt from an empty build folder at 5d80820 (bank-eco-10), it gave SIGNOFF PASS in bank-signoff-7 with the figures of bank-signoff-6 (`runs/bank_rebuild.rst`, `runs/ring_reset_response.rst`). The top is not signed off at this commit. Its last sign-off, SIGNOFF PASS in top-signoff-9, was of a database (top-size-2) built from the ring node before its mesh-reset mend (bd9f8b8, `runs/ring_reset_response.rst`), and no layout of the current RTL has been signed off. A full `make signoff` from a clean checkout at 7c874d7 left the current RTL's top at -25.6 ps setup on 33 endpoints in the functional mode at the slow corner, after all three ECOs, and that miss stands in `signoff/pending` with its figure. Up to 7d43f4c the tree stage kept a latency balance buffer that left the top's registers about 38 ps before the partitions' mean register latency, and the ECO's database there misses by 23.2 ps on 27 endpoints (top-timing-14), most of them on paths from the partitions' outputs. Since 9fc054b the tree stage takes out a balance buffer that widens that gap, and the top rebuilt with it reads +10.3 ps of setup after its tree stage and +0.3 ps after its global route (top-cts-14, top-grt-9, estimates), and routes to no violation (top-route-8). Its timing on sign-off's extraction, its ECOs and its sign-off have not been completed. Flat timing of top-size-2 missed by 0.04 ps on one path, and wire-delay correlation is missed at both levels. The release is not made.
+The partition is signed off at this commit: rebuilt from an empty build folder at 5d80820 (bank-eco-10), it gave SIGNOFF PASS in bank-signoff-7 with the figures of bank-signoff-6 (`runs/bank_rebuild.rst`, `runs/ring_reset_response.rst`). The top is not signed off at this commit. Its last sign-off, SIGNOFF PASS in top-signoff-9, was of a database (top-size-2) built from the ring node before its mesh-reset mend (bd9f8b8, `runs/ring_reset_response.rst`), and no layout of the current RTL has been signed off. A full `make signoff` from a clean checkout at 7c874d7 left the current RTL's top at -25.6 ps setup on 33 endpoints in the functional mode at the slow corner, after all three ECOs, and that miss stands in `signoff/pending` with its figure. Up to 7d43f4c the tree stage kept a latency balance buffer that left the top's registers about 38 ps before the partitions' mean register latency, and the ECO's database there misses by 23.2 ps on 27 endpoints (top-timing-14), most of them on paths from the partitions' outputs. Since 9fc054b the tree stage takes out a balance buffer that widens that gap, and the top rebuilt with it reads +10.3 ps of setup after its tree stage and +0.3 ps after its global route (top-cts-14, top-grt-9, estimates), and routes to no violation (top-route-8). On sign-off's extraction that routed top misses setup by 3.2 ps on 5 endpoints and hold by 0.1 ps on one, two port registers come 62.7 ps after the mean at FF, and 18 pins are over the slew limit (top-timing-15), all before its ECO. Its ECOs and its sign-off have not been completed. Flat timing of top-size-2 missed by 0.04 ps on one path, and wire-delay correlation is missed at both levels. The release is not made.
 
 | level | verdict | run | database |
 |---|---|---|---|
@@ -20,7 +20,7 @@ The top of the third pass was built from synthesis against the signed-off partit
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | clk_mesh at SS, 0.63 V, 100 C | 1.0 GHz, setup and hold slack not negative | partition: setup +37.5 ps, hold +9.6 ps (estimates) | bank-signoff-7 |
-| | | top: setup +5.3 ps, hold +4.0 ps (estimates); -13.6 ps after the resizing ECO, -45.7 ps after the ECO and -31.6 ps on the routed top before it; current RTL: +0.3 ps after global route with the balance rule of 9fc054b, its later stages not yet run; -23.2 ps on 27 endpoints after the ECO at 7d43f4c; -25.6 ps on 33 endpoints after every ECO of 7c874d7; -39.3 ps on the routed top (estimates) | top-signoff-9 (eccfaf3), top-signoff-7, top-signoff-5, top-timing-3; top-grt-9 (9fc054b), top-timing-14 (7d43f4c), top-signoff-10 (full make signoff at 7c874d7), top-timing-13 |
+| | | top: setup +5.3 ps, hold +4.0 ps (estimates); -13.6 ps after the resizing ECO, -45.7 ps after the ECO and -31.6 ps on the routed top before it; current RTL: -3.2 ps on 5 endpoints on the routed top with the balance rule of 9fc054b, its ECOs not yet run; -23.2 ps on 27 endpoints after the ECO at 7d43f4c; -25.6 ps on 33 endpoints after every ECO of 7c874d7; -39.3 ps on the routed top (estimates) | top-signoff-9 (eccfaf3), top-signoff-7, top-signoff-5, top-timing-3; top-timing-15 (9fc054b), top-timing-14 (7d43f4c), top-signoff-10 (full make signoff at 7c874d7), top-timing-13 |
 | clk_ring 100 MHz, scan shift 100 MHz | met in every mode | included in the slack figures above (estimates), shift mode at both levels | bank-signoff-7, top-signoff-9 |
 | uncertainty, port budgets | setup 30 ps, hold 8 ps; mesh 450 ps in and 400 ps out; ring 5 ns | held by the sign-off command's sdc check at both levels | bank-signoff-7, top-signoff-9 |
 | clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition alone 259.7 ps and 58.2 ps; through the hierarchy on the top 563.4 ps and 83.8 ps at SS (68.5 ps FF, 73.1 ps TT), against 581.2 ps and 100.4 ps before the ECO | bank-signoff-4, top-size-2 (make check-clock-top) |
@@ -50,7 +50,7 @@ Every figure of the top in this table is of top-size-2, built from the ring node
 - The stage margins rest on one run at each level, so their spread is unknown. `make check-margins` passes at both levels, but at the top only because its three ECOs after the detailed route gained 36.9 ps on the extraction of the routed top; against that extraction its stages read 29 to 43 ps better, over every margin, and the top's own margins are not yet derived (`runs/stage_margins.rst`).
 - Wire delay at global route reads 33.6% (partition) and 29.9% (top) median error over every signal net, against 10%. Three fits missed: the estimate joins each pin to its gcell centre on M2, and the many short nets read about 1.3 times their extracted delay (`runs/rc_fit.rst`). Nets of 10 ps and more read 13.4% and 18.8%.
 - Flat timing of the whole block (`make check-flat-top`) on the signed-off database (top-size-2) fails by an estimated 0.04 ps on one endpoint in the functional mode at the slow corner, `u_bank0/dec_valid` to `g_snoop[3].u_snoop/snoop_data[32]`, the path that the sizing ECO repaired. The top's own sign-off reads that path at an estimated +7.8 ps, since the partition's timing view gives `dec_valid` 4.3 ps early and the wire to the top's first buffer 3.5 ps short. The sizing ECO tries only paths within 5 ps on the top's own timing, so it left this one. The other five sessions pass, with an estimated hold of +4.0 ps or more (`runs/top_resize.rst`).
-- The top is not signed off with the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. Rebuilt at the current RTL, the top routes to no violation (top-route-7, setup -39.3 ps on 89 endpoints, estimates), with the port registers of the south edge branch of `clock_spine_0_1_1` 64.2 ps (SS) and 66.8 ps (FF) after the mean clock arrival, against 50 ps. The global route takes no M7 wire over a partition, so that branch's wire runs 244 um round its partition for 135 um, which the tree stage's placement estimate does not see. The ECO's clock step takes delay buffers out of such a branch while its latest register is more than 48 ps after the mean, read as the port budgets read it. At 7d43f4c it took three out of that branch alone, the clocks check passed with 46.1 ps, and the ECO's database misses setup by 23.2 ps on 27 endpoints, all but one from the decision outputs of partitions 0 and 4 (top-timing-14). Its resizing and sizing ECOs were not completed. The full `make signoff` at 7c874d7, whose clock step had also taken a delay buffer out of the north branch, ended at -25.6 ps on 33 endpoints (TNS -277.8 ps), worst from `u_bank4/dec_valid` to `g_decision[1].u_buffer/owed[2]`, a credit count that reads -8.7 ps on the ECO's database. The resizing ECO's wire repeaters made that path slower, since a repeater takes only the failing paths' loads and leaves the others on the wire. Its plan now takes out a repeater that leaves the worst slack through its wire's driver worse, and on the ECO's database it reads -9.1 ps after its repeaters, where it read -30.0 ps (top-resize-10, its route and timing checks not run). The tree stage's latency balance had kept a buffer that took the gap between the top's registers and the partitions' mean register latency from +12.8 to -38.5 ps, since moving the partitions' branches off the trunk's end made the top's registers 27 ps earlier, and the paths from the partitions' outputs lost about 50 ps with it. At 9fc054b such a buffer is taken out again, and the rebuilt top reads +10.3 ps of setup after its tree stage and +0.3 ps after global route (top-cts-14, top-grt-9, estimates). The ECO's clock step now also delays an edge branch whose registers miss setup, within 45 ps of the mean (41d43d6), and has not yet run on a routed database. The rebuilt top routes to no violation (top-route-8), and the sign-off command's timing checks on it, its three ECOs, its full sign-off, flat timing, the clock through the hierarchy, scan shift, the hold-cell count and the hand-off views have not run. The miss, and the recorded setup slack and wire length that it moves, stand in `signoff/pending` (`runs/ring_reset_response.rst`).
+- The top is not signed off with the current RTL. The ring node's mesh-reset mend (bd9f8b8) came after top-size-2, and that database, its sign-off and its hold-cell count with the hold-buffer list are not of this RTL. Rebuilt at the current RTL, the top routes to no violation (top-route-7, setup -39.3 ps on 89 endpoints, estimates), with the port registers of the south edge branch of `clock_spine_0_1_1` 64.2 ps (SS) and 66.8 ps (FF) after the mean clock arrival, against 50 ps. The global route takes no M7 wire over a partition, so that branch's wire runs 244 um round its partition for 135 um, which the tree stage's placement estimate does not see. The ECO's clock step takes delay buffers out of such a branch while its latest register is more than 48 ps after the mean, read as the port budgets read it. At 7d43f4c it took three out of that branch alone, the clocks check passed with 46.1 ps, and the ECO's database misses setup by 23.2 ps on 27 endpoints, all but one from the decision outputs of partitions 0 and 4 (top-timing-14). Its resizing and sizing ECOs were not completed. The full `make signoff` at 7c874d7, whose clock step had also taken a delay buffer out of the north branch, ended at -25.6 ps on 33 endpoints (TNS -277.8 ps), worst from `u_bank4/dec_valid` to `g_decision[1].u_buffer/owed[2]`, a credit count that reads -8.7 ps on the ECO's database. The resizing ECO's wire repeaters made that path slower, since a repeater takes only the failing paths' loads and leaves the others on the wire. Its plan now takes out a repeater that leaves the worst slack through its wire's driver worse, and on the ECO's database it reads -9.1 ps after its repeaters, where it read -30.0 ps (top-resize-10, its route and timing checks not run). The tree stage's latency balance had kept a buffer that took the gap between the top's registers and the partitions' mean register latency from +12.8 to -38.5 ps, since moving the partitions' branches off the trunk's end made the top's registers 27 ps earlier, and the paths from the partitions' outputs lost about 50 ps with it. At 9fc054b such a buffer is taken out again, and the rebuilt top reads +10.3 ps of setup after its tree stage and +0.3 ps after global route (top-cts-14, top-grt-9, estimates). The ECO's clock step now also delays an edge branch whose registers miss setup, within 45 ps of the mean (41d43d6), and has not yet run on a routed database. The rebuilt top routes to no violation (top-route-8) and misses setup by 3.2 ps on 5 endpoints on sign-off's extraction before its ECO (top-timing-15). Its three ECOs, its full sign-off, flat timing, the clock through the hierarchy, scan shift, the hold-cell count and the hand-off views have not run. The miss, and the recorded setup slack and wire length that it moves, stand in `signoff/pending` (`runs/ring_reset_response.rst`).
 - The top's own cell count (50,397) is about three times the plan's estimate, within the size check's ceiling of 94,000 (top-synth-1).
 - The mutants that survive are written out in `runs/mutants.rst`.
 - The release is not made. A `make signoff` from a clean checkout runs every stage of both levels, both sign-off runs and the project's checks one after another. The stage times of this project's runs add up to about 17 hours, longer than one working session. It was run once, at 7c874d7, and failed on the top's setup as above.
