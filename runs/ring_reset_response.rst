@@ -739,7 +739,21 @@ top-cts-13's database with placement estimates and a forced margin of
    [INFO FLW-0995] no delay buffer before clock_spine_1_0_1_south, 12.7 to 21.1 ps after the mean, setup into its registers 15.3 to 28.0 ps, from them 424.8 to 410.3 ps, hold into them 93.8 to 84.9 ps
    [INFO FLW-0997] 3 delay buffers on edge branches short of setup
 
-It has not run in an ECO on a routed database.
+In the ECO on top-route-8 (top-eco-13), on sign-off's extraction, the
+late-branch step took one delay buffer out of the south branch of
+``clock_spine_0_1_1`` (51.9 to 43.3 ps after the mean), and this step
+then placed five delay buffers on branches whose registers read 0.5 to
+5.3 ps of setup, and one on the south branch of ``clock_spine_1_0_1``,
+whose registers missed by 3.3 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0994] edge branches may come up to 43.4 ps after the mean
+   [INFO FLW-0996] clock_edge_delay_2 before clock_spine_1_0_1_south, 35.0 to 43.3 ps after the mean, setup into its registers -3.3 to 9.3 ps, from them 417.6 to 403.3 ps, hold into them 107.8 to 99.1 ps
+   [INFO FLW-0995] no delay buffer before clock_spine_1_0_1_south, 43.3 to 51.8 ps after the mean, setup into its registers 9.3 to 22.0 ps, from them 403.3 to 388.8 ps, hold into them 99.1 to 90.1 ps
+   [INFO FLW-0997] 5 delay buffers on edge branches short of setup
+
+The rest of that ECO had not ended when the work stopped.
 
 Global route of the placed top
 ------------------------------

@@ -139,3 +139,4 @@ top-cts-14,9fc054b (tree stage with the balance rule; no balance buffer and a ga
 top-grt-9,9fc054b (global route of top-cts-14; 39 min on 6 threads),sf_top,global route,-48.4 (+0.3 after repair),,-40.7 (+5.0 after repair),0,,,ring_reset_response.rst
 top-route-8,9fc054b (detailed route of top-grt-9; no violation after 23 iterations in 36 min on 12 threads; wire 738770 um; peak memory 41 GB),sf_top,detailed route,,,,0,0,,ring_reset_response.rst
 top-timing-15,9fc054b (signoff --only timing on top-route-8; port register skew 55.5 ps SS 59.8 ps TT 62.7 ps FF on the south branch of clock_spine_1_0_1; 18 slew pins over at 394.4 ps),sf_top,signoff (timing only),-3.2,-7.3,-0.1,,,,ring_reset_response.rst
+top-eco-13,41d43d6 (ECO of top-route-8; clock step took 1 delay buffer out of the south branch of clock_spine_0_1_1 and placed 5 on edge branches short of setup; stopped with the session before its repairs ended),sf_top,eco (stopped),,,,,,,ring_reset_response.rst
