@@ -742,9 +742,9 @@ top-cts-13's database with placement estimates and a forced margin of
 In the ECO on top-route-8 (top-eco-13), on sign-off's extraction, the
 late-branch step took one delay buffer out of the south branch of
 ``clock_spine_0_1_1`` (51.9 to 43.3 ps after the mean), and this step
-then placed five delay buffers on branches whose registers read 0.5 to
-5.3 ps of setup, and one on the south branch of ``clock_spine_1_0_1``,
-whose registers missed by 3.3 ps.
+then placed five delay buffers, four on branches whose registers read
+0.5 to 5.3 ps of setup and one on the south branch of
+``clock_spine_1_0_1``, whose registers missed by 3.3 ps.
 
 .. code-block:: text
 
